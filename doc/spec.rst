@@ -1,0 +1,271 @@
+Surfbird-DDU design specification
+=================================
+
+Surfbird-DDU is the depth decompress-on-read unit beside the L2 slice of each of a desktop GPU's 16 memory partitions. When the sampler
+reads a depth surface that the backend is still rendering, a tile still held as plane equations is expanded to FP32 depth in the unit,
+staged, returned to the sampler, and written back in place once the backend has retired the epoch that last wrote it.
+
+The block is one flat level, ``ddu``, closed on ASAP7 at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with metal layers M1 to M7
+only. It holds about 50,000 standard cells and nine SRAM macros. The ports, registers and formats are given in the manual Surfbird-DDU
+interface, which is the reference for verification. This document gives the structure behind them.
+
+Operation
+---------
+
+A tile is 8 x 8 samples of FP32 depth, 256 bytes, stored in place as four 64-byte sectors. A tile held as planes keeps its
+compressed form in its own line of the plane store, and every tile has an 8-byte metadata entry holding its state (clear, planes or
+expanded), plane count and 32-bit epoch stamp.
+
+Every sampler request is looked up in the metadata cache and, in the same cycle, in the staging tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state found
+     - action
+   * - slot ready
+     - footprint read from the staging banks
+   * - slot reserved, needed sectors not ready
+     - request waits and is replayed
+   * - clear
+     - 16 copies of ``CLEAR_DEPTH`` returned, no memory access
+   * - planes
+     - slot and tracker entry reserved, compressed form read, expanded into the slot, footprint read
+   * - planes, tracker full
+     - slot reserved unpinned, compressed form read and expanded, footprint read, no write-back
+   * - expanded, not staged
+     - slot reserved, four sectors read into it (a fill), footprint read
+   * - metadata miss
+     - metadata line read (one read per line in flight), entries written to the cache, request replayed
+
+A slot and its tracker entry are reserved at lookup, before any L2 read, and the reservation is visible to the next cycle's lookup.
+Each slot has a ready bit per sector, set by the fill's write of that sector or, for an expansion, by its last quad write. Two requests
+for one tile therefore see the same data, and only one fetch, expansion or fill is made for it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - request queue
+     - ``ddu_req_queue``
+     - request input register, 16 request entries, credit return, replay of waiting and missed requests
+   * - lookup
+     - ``ddu_lookup``
+     - metadata SRAM read and tag compare in one cycle, outcome
+   * - staging tags
+     - ``ddu_stage_tags``
+     - 64 slot tags with sector ready bits in flops, reservation, pins, replacement
+   * - fetch
+     - ``ddu_fetch``
+     - L2 read requests and tags for metadata lines, compressed forms and fills; return steering
+   * - unpack
+     - ``ddu_unpack``
+     - compressed form register, per-quad plane origins
+   * - decoder lanes
+     - ``ddu_lane``, ``ddu_lane_array``
+     - one sample each: plane select, evaluation, clamp, rounding to FP32
+   * - staging
+     - ``ddu_staging``, ``ddu_sram_stage``
+     - bank map, write permutation, eight bank wrappers
+   * - crossbar
+     - ``ddu_xbar_half``
+     - two 4 x 4 crossbars of 64-bit words to the return and the write data
+   * - bank arbiter
+     - ``ddu_bank_arb``
+     - one bank access a cycle among expansion writes, fill writes, staged reads and write-back reads
+   * - tracker
+     - ``ddu_tracker``
+     - 16 entries (tile, slot, full stamp, phase), epoch compare
+   * - write-back
+     - ``ddu_writeback``
+     - sector writes, metadata state write, cache update
+   * - return
+     - ``ddu_return``
+     - return credits, return arbitration, return register
+   * - control
+     - ``ddu_ctl_axil``, ``ddu_ctl_regs``
+     - AXI4-Lite slave on ``ctl_clk``; registers and counters on ``clk``
+
+Every register bank of eight bits or more with a load enable is clocked through the clock gate wrapper ``ddu_clock_gate``, whose test
+enable is ``scan_en``. Both SRAMs are used only through their wrappers.
+
+Pipeline
+--------
+
+A staged read takes 5 cycles from the edge that samples the request to the edge at which the sampler can sample the return. The
+specification allows 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+   * - 0
+     - request input register (south boundary)
+   * - 1
+     - metadata SRAM read of word 0 and staging tag search
+   * - 2
+     - outcome: tag compare on the SRAM output, slot hit and sector readiness
+   * - 3
+     - bank command register (arbitration, bank address)
+   * - 4
+     - bank read in the SRAMs
+   * - 5
+     - return register, through the crossbar (south boundary)
+
+The metadata read and its tag compare share one cycle: SRAM clock to output is 240 ps with derate, which leaves about 700 ps for the
+17-bit compare and the outcome. A lookup that follows an update of the same cache entry sees the update.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - metadata cache
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - 128 direct-mapped entries of two words, tile bits [6:0] as index
+   * - staging banks 0 to 7
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 64 tile slots of 256 bytes, four words of each tile per bank
+
+A metadata cache entry's first word holds a valid bit, the tag (tile bits [23:7]), the state and the plane count, and is compared in
+the lookup cycle. Its second word holds the full 32-bit stamp, read in the following cycle when a tracker entry is opened.
+
+Word ``wx`` (0 to 3) of row ``y`` of a tile, which holds samples ``2wx`` and ``2wx+1``, is stored in bank ``y XOR f(wx)`` with
+``f = 0, 4, 2, 6``, at address ``{slot, wx}``. Every row pair, column pair and aligned quad then uses eight different banks, and its
+even-row words all lie in even banks. The even banks feed return words 0 to 3 and the odd banks words 4 to 7, so the crossbar is two
+4 x 4 halves.
+
+Every macro is single-ported, with all signal pins on its west edge in M4. The kit's behavioural models OR a write into the old word,
+so the project keeps its own models of both macros (``sim/``), which replace the word and read the old word on a write. The only
+timing view of the macros is typical, so SRAM timing is an estimate and carries a 10% derate.
+
+Decoder lanes
+-------------
+
+A compressed form holds four planes, each a 32-bit unsigned base and two 32-bit two's complement slopes, all with 32 fractional bits,
+and a 2-bit plane selector for each sample. The exact value ``base + x * slope_x + y * slope_y`` for ``x, y`` in 0 to 7 lies in
+(-7, 8) and needs 36 bits with sign. The unpack stage computes each plane's value at the quad origin, so that a lane adds only
+``dx * slope_x + dy * slope_y`` with ``dx, dy`` in 0 to 3. The lane then clamps to [0, 1], counts leading zeros, normalises and rounds
+to nearest even.
+
+With 16 lanes, lane ``k`` is fixed to position ``k`` of a quad and a tile takes four cycles, one quad write a cycle. The lane count
+``LANES`` may be 12, when a tile takes six cycles and lane results are gathered into the four 64-byte quad writes.
+
+Ordering and write-back
+-----------------------
+
+The backend may still hold a compressed tile in its own caches until it retires the tile's epoch. The unit therefore expands a tile for
+the sampler at once, but writes it back in place only after an epoch notification at or beyond the tile's stamp, in serial arithmetic
+on 32 bits, and only once a notification has been seen since the end of ``rst_n`` (the epoch-known flag).
+
+A write-back issues the four sector writes, then the metadata write, whose byte enables cover only the state byte, then updates the
+metadata cache. The metadata write is the commit point, because the compressed form is untouched until then. The cache is updated and
+the slot unpinned only after the metadata write's handshake at ``l2_wr``, and no metadata line is read while a write to it is pending
+in the unit.
+
+The specification states these assumptions about the neighbours:
+
+- The L2 performs this unit's reads and writes to one line in the order it accepted them.
+- The L2 port for this unit takes ``rst_n`` and discards the unit's reads in flight while it is low.
+- The backend retires epochs without waiting on this unit, and no unretired stamp is 2^31 or more ahead of the retired epoch.
+- The backend sends its latest retired epoch again after every end of ``rst_n``.
+- The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for the tile can be
+  issued, and keeps only clean copies until the tile's epoch retires.
+- The backend never writes a tile again before the sampler pass that reads it has ended and software has seen the unit's
+  invalidation complete (``STATUS.BUSY`` clear after ``INVALIDATE``), which first drains every waiting write-back.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``ctl_clk``
+     - ``ctl_clk``
+     - 2.0 ns, ``clk`` divided by 2 outside the block, rising edges aligned
+     - 10 ns
+
+``ctl_clk`` enters on its own port, so the AXI4-Lite ports are timed to it, and the constraints declare it a generated clock of
+``clk``. The domains are synchronous and cross with ordinary timed paths, so no synchronizer exists. A signal from the ``ctl_clk``
+domain is seen by ``clk`` logic for two cycles, and ``clk`` logic holds a signal to the ``ctl_clk`` domain for two cycles.
+
+Resets ``rst_n`` (``clk`` domain) and ``ctl_rst_n`` (``ctl_clk`` domain) are synchronous and active low, because ASAP7's scan flops
+have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, in mid-traffic
+   * - ``rst_n``
+     - Every request, return, L2 transfer and write-back in progress is dropped; configuration registers, counters, the retired epoch
+       and the epoch-known flag are cleared; the return credits are set to 16. The L2 discards the unit's reads in flight, and the
+       sampler's credit counter is cleared. The generation bit of the L2 read tags flips. After the reset the metadata cache and the
+       staging tags are invalidated, and request credits return once ``ENABLE`` is set again. A write-back cut before its metadata
+       write's handshake leaves the tile planes and correct in memory.
+   * - ``ctl_rst_n``
+     - Only the AXI4-Lite slave is reset: an access in progress is dropped without a response. Traffic, registers and counters are
+       kept, and write-backs continue with the same base addresses.
+
+While a domain is in reset its ports accept nothing. Because the registers behind the AXI4-Lite slave are in the ``clk`` domain, the
+slave's ready outputs are also held at 0 while ``rst_n`` is low, and an access that it accepted before ``rst_n`` fell is answered
+with SLVERR once ``rst_n`` rises.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clock ports carry the 100 MHz scan clock. Full scan has
+20 chains, balanced to within one flop where the domains allow, and a chain that changes clock tree has a lockup latch.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2.2:1 at 50% starting utilisation, counting standard cells after scan insertion and the macros.
+The first estimate, about 6,100 um2 of cells and 6,000 um2 of macros, gives a core of about 231 x 105 um. It is recomputed from the
+first synthesis and fixed at RTL freeze.
+
+The south edge carries all sampler and L2 buses. From the west corner, byte lane ``b`` of the sampler return, the L2 read return and
+the L2 write data sit side by side with write enable ``b``, for ``b`` from 0 to 63, in the order of the pin order file
+(``flow/south_pins.txt``), over about the western 170 um. The narrow sampler and L2 request buses follow at the east end. The west edge
+carries epoch, AXI4-Lite, scan and the resets. Both clocks enter together at the middle of the north edge.
+
+The staging banks stand in one row from the west, even banks under the western half of the byte lanes and odd banks under the eastern
+half, above a south strip of about 20 um that holds the boundary registers and the two crossbar halves. Banks are placed in facing
+pairs (MY and R0), so that each pair's pins share one channel with room for hold buffers. The lanes sit north of the banks, with the
+write permutation just above the bank row and the plane broadcast above the lanes. The metadata SRAM and the control cluster sit at the
+east end, above the narrow request pins. Signals use M2 to M7.
+
+The south strip's horizontal tracks, about 820 in 20 um on M2, M4 and M6 after straps and the router's adjustment, carry the two
+crossbar halves (256 wires each, about 115 um long) and local wiring, so the write permutation is kept out of the strip.
+
+Power grid
+----------
+
+The grid uses the M1 and M2 rails, M5 straps over the logic and over the banks (joining the banks' M4 supply stripes), M6 straps and
+M7 straps, within 10% of the tracks of M3 to M5 and 25% of M6 and M7. Supply enters at feed points on the M7 straps every 20 um,
+standing for the chip grid. Static IR drop is at most 3% per rail, with each staging bank taken at 2.5 mW and the metadata SRAM at
+1.5 mW.
+
+Technology
+----------
+
+A build-time script derives the seven-layer technology from the installed ASAP7 kit. It removes M8, M9 and their vias from the
+technology LEF, the routing set-up and the extraction set-up, and changes nothing else, so the kit's DRC and LVS decks still apply.
