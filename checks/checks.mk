@@ -1,0 +1,71 @@
+ifndef check_simulate
+include tools/checks.mk
+endif
+
+CHECKS_BUILD ?= build/checks
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_PLACED_DEF ?= build/flow/place.def
+CHECK_PLACED_DB ?= build/flow/place.odb
+CHECK_SYNTH_NETLIST ?= build/flow/synth.v
+CHECK_SCAN_NETLIST ?= $(CHECKS_BUILD)/place.v
+CHECK_SETTINGS ?= $(wildcard flow/*.tcl) build/tech/fastroute.tcl
+CHECK_SOUTH_ORDER ?= flow/south_pins.txt
+CHECK_RTL ?= $(wildcard rtl/*.sv)
+CHECK_MACRO_MODELS ?= sim/fakeram_256x64.sv sim/fakeram7_256x34.sv
+CHECK_LEF ?= $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_PLATFORM)/lef/fakeram7_256x34.lef
+
+floorplan_check = python3 -B checks/check_floorplan.py $(1) --lef $(CHECK_LEF) --settings $(CHECK_SETTINGS) \
+                  --south-order $(CHECK_SOUTH_ORDER)
+prepare_sim = python3 -B checks/prepare_sim.py $(1) --out $(2) --kit-models $(CHECK_PLATFORM)/verilog/stdcell \
+              --macro-models $(CHECK_MACRO_MODELS) --lef $(CHECK_LEF)
+
+# $(1) command, $(2) log; the log is shown and the command's status kept
+logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+# $(1) command that must fail, $(2) text its log must hold, $(3) log
+expect_failure = if $(1) > $(3) 2>&1; then echo "selftest: passed a bad input, see $(3)"; exit 1; fi; \
+                 grep -q '$(2)' $(3) || { echo "selftest: failed without '$(2)', see $(3)"; exit 1; }; \
+                 echo "selftest: $(notdir $(basename $(3))) failed on its bad input: $(2)"
+
+.PHONY: check-floorplan check-scan check-xprop check-xprop-netlist check-selftest
+
+check-floorplan: $(CHECK_PLACED_DEF)
+	mkdir -p $(CHECKS_BUILD)
+	@$(call logged,$(call floorplan_check,$(CHECK_PLACED_DEF)),$(CHECKS_BUILD)/floorplan.log)
+
+# the placed database holds the stitched netlist
+$(CHECKS_BUILD)/place.v: $(CHECK_PLACED_DB) checks/write_netlist.tcl
+	mkdir -p $(CHECKS_BUILD)
+	CHECK_DB=$(CHECK_PLACED_DB) CHECK_NETLIST=$@ $(call check_layout,checks/write_netlist.tcl) > $(CHECKS_BUILD)/write_netlist.log 2>&1
+
+check-scan: $(CHECK_SCAN_NETLIST)
+	$(call prepare_sim,scan,$(CHECKS_BUILD)/scan) --netlist $(CHECK_SCAN_NETLIST)
+	@$(call logged,$(call check_simulate,$(CHECKS_BUILD)/scan/files.f,scan_shift_tb),$(CHECKS_BUILD)/scan/sim.log)
+	grep -q '^scan shift: pass' $(CHECKS_BUILD)/scan/sim.log
+
+check-xprop:
+	$(call prepare_sim,xprop,$(CHECKS_BUILD)/xprop) --rtl $(CHECK_RTL)
+	@$(call logged,$(call check_simulate,$(CHECKS_BUILD)/xprop/files.f,xprop_tb),$(CHECKS_BUILD)/xprop/sim.log)
+	grep -q '^xprop: pass' $(CHECKS_BUILD)/xprop/sim.log
+
+check-xprop-netlist: $(CHECK_SYNTH_NETLIST)
+	$(call prepare_sim,xprop,$(CHECKS_BUILD)/xprop_netlist) --netlist $(CHECK_SYNTH_NETLIST)
+	@$(call logged,$(call check_simulate,$(CHECKS_BUILD)/xprop_netlist/files.f,xprop_tb),$(CHECKS_BUILD)/xprop_netlist/sim.log)
+	grep -q '^xprop: pass' $(CHECKS_BUILD)/xprop_netlist/sim.log
+
+CHECK_SELFTEST = $(CHECKS_BUILD)/selftest
+
+check-selftest: $(CHECK_PLACED_DEF) $(CHECK_SCAN_NETLIST) $(CHECK_SYNTH_NETLIST)
+	mkdir -p $(CHECK_SELFTEST)
+	python3 -B checks/mutate.py clock-south $(CHECK_PLACED_DEF) $(CHECK_SELFTEST)/clock_south.def
+	@$(call expect_failure,$(call floorplan_check,$(CHECK_SELFTEST)/clock_south.def),FAIL  pins north,$(CHECK_SELFTEST)/clock_south.log)
+	python3 -B checks/mutate.py bank-turned $(CHECK_PLACED_DEF) $(CHECK_SELFTEST)/bank_turned.def
+	@$(call expect_failure,$(call floorplan_check,$(CHECK_SELFTEST)/bank_turned.def),FAIL  facing pairs,$(CHECK_SELFTEST)/bank_turned.log)
+	python3 -B checks/mutate.py gate-blocked $(CHECK_SCAN_NETLIST) $(CHECK_SELFTEST)/gate_blocked.v
+	$(call prepare_sim,scan,$(CHECK_SELFTEST)/scan) --netlist $(CHECK_SELFTEST)/gate_blocked.v
+	@$(call expect_failure,$(call check_simulate,$(CHECK_SELFTEST)/scan/files.f,scan_shift_tb),chains failed,$(CHECK_SELFTEST)/gate_blocked.log)
+	python3 -B checks/mutate.py reset-cut $(CHECK_SYNTH_NETLIST) $(CHECK_SELFTEST)/reset_cut.v
+	$(call prepare_sim,xprop,$(CHECK_SELFTEST)/xprop) --netlist $(CHECK_SELFTEST)/reset_cut.v
+	@$(call expect_failure,$(call check_simulate,$(CHECK_SELFTEST)/xprop/files.f,xprop_tb),control outputs unknown,$(CHECK_SELFTEST)/reset_cut.log)
+	@echo "selftest: 4 passed, 0 failed"
