@@ -1,0 +1,130 @@
+TOP := ddu
+RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+# synthesis takes the kit's clock gate cell for the RTL's gate model
+SYNTH_RTL = $(filter-out %/ddu_clock_gate.sv,$(RTL)) flow/ddu_clock_gate_icg.sv
+PARAMETERS ?=
+DONT_USE ?=
+FUNC_SDC := constraints/ddu_func.sdc
+MACROS := fakeram_256x64 fakeram7_256x34
+THREADS := 8
+BUILD := build/flow
+TECH := build/tech
+KIT := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+-include model/model.mk
+-include tests.mk
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_TECH := $(TECH)
+export FLOW_NETLIST := $(BUILD)/synth.v
+export FLOW_SDC := $(FUNC_SDC)
+export FLOW_SOUTH_PINS := flow/south_pins.txt
+export FLOW_SIGNOFF_CONFIG := signoff/ddu.toml
+
+.PHONY: all tech synth floorplan pdn place early pictures lanes model test FORCE
+
+all: place
+
+# hash stamps
+# a stamp holds the hash of the content of its inputs and settings, and is rewritten only when that
+# changes, so a stage runs again when what it reads changes and not when a file is merely touched.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.next && \
+	if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+TECH_FILES := $(addprefix $(TECH)/,asap7_tech_7m.lef make_tracks.tcl setRC.tcl fastroute.tcl rcx_patterns_7m.rules)
+
+# seven-layer technology
+$(TECH)/inputs.sha: FORCE
+	@$(call stamp,flow/tech7.tcl $(addprefix $(KIT)/,lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl \
+		setRC.tcl fastroute.tcl config.mk rcx_patterns.rules))
+
+$(TECH_FILES) &: $(TECH)/inputs.sha
+	tclsh flow/tech7.tcl $(TECH)
+
+tech: $(TECH_FILES)
+
+# synthesis
+$(BUILD)/synth.sha: $(TECH_FILES) FORCE
+	@test -n "$(RTL)" || { echo "synthesis: no RTL in rtl/*.sv"; exit 1; }
+	@$(call stamp,$(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(TECH)/asap7_tech_7m.lef $(TECH)/setRC.tcl,\
+		$(TOP) $(PARAMETERS) $(DONT_USE) $(MACROS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sha
+	$(call synthesize,$@,$(PARAMETERS))
+	grep -E "^(cells|registers|area|worst slack)" $@.results.txt
+
+synth: $(BUILD)/synth.v
+
+# cell counts at both lane counts, with one buffer for each port bit but the clocks
+$(BUILD)/lanes%.v: $(BUILD)/synth.sha
+	$(call synthesize,$@,LANES=$*)
+
+lanes: $(BUILD)/lanes16.v $(BUILD)/lanes12.v
+	@for lanes in 16 12; do \
+		awk -v lanes=$$lanes '/port bits/ { ports = $$1 } /cells$$/ && !cells { cells = $$1; area = $$2 } \
+			END { printf "LANES=%d: %d cells, %d with port buffers, area %.0f um2\n", lanes, cells, cells + ports - 2, area }' \
+			$(BUILD)/lanes$$lanes.v.cells.txt; \
+	done
+
+# floorplan, grid and placement
+$(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
+	@$(call stamp,$(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/south_pins.txt \
+		$(wildcard flow/scan_swap.tcl) tools/tools.mk $(TECH_FILES))
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
+	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
+
+floorplan: $(BUILD)/floorplan.def
+
+$(BUILD)/pdn.sha: $(BUILD)/floorplan.def FORCE
+	@$(call stamp,$(BUILD)/floorplan.def flow/setup.tcl flow/pdn.tcl signoff/ddu.toml tools/tools.mk)
+
+$(BUILD)/pdn.def: $(BUILD)/pdn.sha
+	$(call layout,flow/pdn.tcl,$(BUILD)/pdn.log)
+	grep "^pdn:" $(BUILD)/pdn.log
+
+pdn: $(BUILD)/pdn.def
+
+$(BUILD)/place.sha: $(BUILD)/pdn.def FORCE
+	@$(call stamp,$(BUILD)/pdn.def $(FUNC_SDC) flow/setup.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl) \
+		tools/tools.mk $(TECH_FILES))
+
+$(BUILD)/place.def: $(BUILD)/place.sha
+	$(call layout,flow/place.tcl,$(BUILD)/place.log)
+	grep -E "^(worst slack|wns|tns|place:)" $(BUILD)/place.log
+
+place: $(BUILD)/place.def
+
+# constraints and taps by the sign-off command, on the placed layout
+$(BUILD)/early.sha: $(BUILD)/place.def FORCE
+	@$(call stamp,$(BUILD)/place.def $(BUILD)/synth.v constraints/*.sdc signoff/*.toml design.json $(TECH_FILES))
+
+$(BUILD)/early/report.json: $(BUILD)/early.sha
+	signoff run signoff/ddu.toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS) > $(BUILD)/early.log 2>&1; \
+		status=$$?; tail -30 $(BUILD)/early.log; test $$status -eq 0 || rm -f $@; exit $$status
+
+early: $(BUILD)/early/report.json
+
+# picture of the placed layout
+$(BUILD)/pictures.sha: $(BUILD)/place.def FORCE
+	@$(call stamp,$(BUILD)/place.def flow/setup.tcl flow/picture.tcl $(TECH)/asap7_tech_7m.lef)
+
+runs/place.png: $(BUILD)/pictures.sha
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/place.def FLOW_IMAGE=$@ \
+		openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/picture.log; exit 1; }
+
+pictures: runs/place.png
+
+# reference model and tests, in their own make files
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "model: model/model.mk is missing"; exit 1
+endif
+ifeq ($(wildcard tests.mk),)
+test:
+	@echo "test: tests.mk is missing"; exit 1
+endif
+
+FORCE:

@@ -1,0 +1,72 @@
+# units: ps and fF, as the cell libraries
+
+# clk
+create_clock -name clk -period 1000 [get_ports clk]
+
+# ctl_clk is clk divided by two outside the block, so its rising edges meet clk's and
+# paths between the two domains are timed as ordinary synchronous paths
+create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 2 [get_ports ctl_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional mode holds the scan multiplexers and clock-gate test enables at their functional value
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have a typical view only, so they carry twice the cells' derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34}]
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set ctl_clk_outside [at_mean_arrival ctl_clk]
+
+# sampler
+set sampler_inputs [get_ports -filter "direction == input" samp_*]
+set sampler_outputs [get_ports -filter "direction == output" samp_*]
+set_input_delay {*}$clk_outside -max 550 $sampler_inputs
+set_input_delay {*}$clk_outside -min 0 $sampler_inputs
+set_output_delay {*}$clk_outside -max 550 $sampler_outputs
+set_output_delay {*}$clk_outside -min 0 $sampler_outputs
+
+# L2 read and write
+set l2_inputs [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay {*}$clk_outside -max 400 $l2_inputs
+set_input_delay {*}$clk_outside -min 0 $l2_inputs
+set_output_delay {*}$clk_outside -max 400 $l2_outputs
+set_output_delay {*}$clk_outside -min 0 $l2_outputs
+
+# epoch notifications
+set epoch_inputs [get_ports epoch_*]
+set_input_delay {*}$clk_outside -max 500 $epoch_inputs
+set_input_delay {*}$clk_outside -min 0 $epoch_inputs
+
+# AXI4-Lite on ctl_clk
+set axil_inputs [get_ports -filter "direction == input" axil_*]
+set axil_outputs [get_ports -filter "direction == output" axil_*]
+set_input_delay {*}$ctl_clk_outside -max 900 $axil_inputs
+set_input_delay {*}$ctl_clk_outside -min 0 $axil_inputs
+set_output_delay {*}$ctl_clk_outside -max 900 $axil_outputs
+set_output_delay {*}$ctl_clk_outside -min 0 $axil_outputs
+
+# resets and scan: half their clock's period
+set_input_delay {*}$clk_outside -max 500 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$ctl_clk_outside -max 1000 [get_ports ctl_rst_n]
+set_input_delay {*}$ctl_clk_outside -min 0 [get_ports ctl_rst_n]
+set_input_delay {*}$clk_outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$clk_outside -max 500 [get_ports scan_out[*]]
+set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]

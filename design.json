@@ -1,0 +1,88 @@
+{
+  "top": "ddu",
+  "files": [
+    "rtl/ddu_pkg.sv",
+    "rtl/ddu.sv",
+    "rtl/ddu_bank_arb.sv",
+    "rtl/ddu_clock_gate.sv",
+    "rtl/ddu_ctl_axil.sv",
+    "rtl/ddu_ctl_regs.sv",
+    "rtl/ddu_expand.sv",
+    "rtl/ddu_fetch.sv",
+    "rtl/ddu_gated_register.sv",
+    "rtl/ddu_lane.sv",
+    "rtl/ddu_lane_array.sv",
+    "rtl/ddu_lookup.sv",
+    "rtl/ddu_meta_cache.sv",
+    "rtl/ddu_req_queue.sv",
+    "rtl/ddu_return.sv",
+    "rtl/ddu_sram_meta.sv",
+    "rtl/ddu_sram_stage.sv",
+    "rtl/ddu_stage_tags.sv",
+    "rtl/ddu_staging.sv",
+    "rtl/ddu_tracker.sv",
+    "rtl/ddu_unpack.sv",
+    "rtl/ddu_writeback.sv",
+    "rtl/ddu_xbar_half.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ddu_tb",
+    "files": [
+      "tb/ddu_ref_pkg.sv",
+      "tb/ddu_port_checks.sv",
+      "tb/ddu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ddu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_staging_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,54 @@
+Runs
+====
+
+Timing is at SS with 5% derates and 30 ps of setup uncertainty, on ideal clocks and estimated wires until the
+clock tree is built. Hold is read at SS until the fast corner is run. Area is that of the standard cells, taps
+and fill aside. Overflow and DRC wait for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - stub
+     - flow stub, 5,861 flops
+     - placement
+     - -93.9
+     - -730
+     -
+     -
+     -
+     - 4,097
+     -
+   * - first placement
+     - RTL, 16 lanes
+     - placement
+     - -23.2
+     - -77.1
+     -
+     -
+     -
+     - 9,058
+     - ``place_reset_gates.rst``
+   * - reset gates
+     - RTL, 16 lanes
+     - placement
+     - +26.1
+     - 0
+     - +30.1
+     -
+     -
+     - 9,158
+     - ``place_reset_gates.rst``
+
+The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
+``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
+technology, the lane count figures, the outline and the flow's checks.
