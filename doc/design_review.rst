@@ -58,7 +58,8 @@ First review
      - After ``rst_n`` a new read reused a tag and took an old read's late return; a sampler with credits left over overflowed the
        queue.
      - serious
-     - L2 read tags carry a generation bit; the sampler's credit counters take ``rst_n``.
+     - The L2 port discards the unit's reads in flight while ``rst_n`` is low, and the sampler's credit counters take ``rst_n``.
+       The plan's generation bit on the read tags was dropped, because it could not tell two resets apart (R5).
      - test ``l4_reset_returns`` (returns held across a reset pulse, planes request in the first cycle after)
    * - L5
      - After ``rst_n`` alone a fixed epoch reset value hung or advanced write-back; after ``ctl_rst_n`` alone reset base registers
@@ -125,7 +126,8 @@ Second review
    * - R5
      - One generation bit could not reject an old return after two resets in a row.
      - serious
-     - The L2 port for this unit takes ``rst_n`` and discards the unit's reads in flight.
+     - The L2 port for this unit takes ``rst_n`` and discards the unit's reads in flight; the generation bit is removed and tag
+       bit 6 gives the kind of read.
      - test ``r5_two_resets``
    * - R6
      - The AXI4-Lite slave accepted writes while the registers behind it were in reset.

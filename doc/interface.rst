@@ -395,12 +395,14 @@ L2 ports
 Read tags
 ~~~~~~~~~
 
-``l2_rd_req_tag[5:0]`` identifies one of at most 64 reads in flight. ``l2_rd_req_tag[6]`` is the generation bit, which flips at
-every end of ``rst_n``. A return whose tag names no read in flight of the current generation is accepted and dropped. The L2 may
-return reads in any order, except that reads and writes to one line are performed in the order that the L2 accepted them.
+``l2_rd_req_tag[5:0]`` identifies one of at most 64 reads in flight. ``l2_rd_req_tag[6]`` gives the kind of read: 1 for a metadata
+line, 0 for a compressed form or a sector. The L2 returns the tag unchanged, and the unit identifies the read by ``[5:0]`` alone. A
+return whose tag names no read in flight is accepted and dropped. The L2 may return reads in any order, except that reads and writes
+to one line are performed in the order that the L2 accepted them.
 
 The L2 port for this unit takes ``rst_n``: while it is low, the L2 discards this unit's reads not yet returned and presents no return.
-``l2_rd_ret_ready`` is 0 while ``rst_n`` is 0, and otherwise may be 0 for any number of cycles.
+A tag can therefore be reused in the first cycle after a reset. ``l2_rd_ret_ready`` is 0 while ``rst_n`` is 0, and otherwise may be 0
+for any number of cycles.
 
 Writes
 ~~~~~~
@@ -528,15 +530,18 @@ Reset
      - every request, return, L2 transfer and write-back in progress; the configuration registers; the counters;
        ``RETIRED_EPOCH`` and ``EPOCH_KNOWN``; the return credits (set to 16); the metadata cache and staging tags (by invalidation
        after the reset)
-     - the generation bit, which flips
+     - nothing
    * - ``ctl_rst_n``
      - the AXI4-Lite interface: any access in progress is dropped without a response
      - all of the unit's traffic, registers and counters
 
-While ``rst_n`` is 0 the unit accepts nothing: ``l2_rd_ret_ready``, ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0, and
-``samp_req_credit``, ``samp_ret_valid``, ``l2_rd_req_valid``, ``l2_wr_valid`` and ``axil_bvalid`` and ``axil_rvalid`` are 0 once the
-reset has been seen at an edge. An AXI4-Lite access accepted before ``rst_n`` fell and not yet answered is answered after ``rst_n``
-rises, with SLVERR and no effect. While ``ctl_rst_n`` is 0 the AXI4-Lite ready and valid outputs are 0.
+While ``rst_n`` is 0 the unit accepts nothing. Every output is registered, so the outputs follow the reset one edge late: from the
+first edge at which ``rst_n`` is sampled 0 until the first edge at which it is sampled 1 again, ``l2_rd_ret_ready``, ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are 0, and ``samp_req_credit``, ``samp_ret_valid``, ``l2_rd_req_valid``, ``l2_wr_valid``,
+``axil_bvalid`` and ``axil_rvalid`` are 0. A transfer completed at the edge at which ``rst_n`` is first sampled 0 belongs to the
+traffic that the reset drops. An AXI4-Lite access accepted at or before that edge and not yet answered is answered after ``rst_n``
+rises, with SLVERR and no effect. An access presented while ``rst_n`` is 0 waits, and is accepted and performed normally afterwards.
+``ctl_rst_n`` acts alike on the AXI4-Lite ready and valid outputs, counted in ``ctl_clk`` edges.
 
 A write-back cut by ``rst_n`` before its metadata write's handshake leaves the tile in state planes, and its sectors hold either old
 data or correct depth, so the tile reads correctly afterwards. A cut after the handshake leaves it expanded.

@@ -221,7 +221,7 @@ have no asynchronous reset.
    * - ``rst_n``
      - Every request, return, L2 transfer and write-back in progress is dropped; configuration registers, counters, the retired epoch
        and the epoch-known flag are cleared; the return credits are set to 16. The L2 discards the unit's reads in flight, and the
-       sampler's credit counter is cleared. The generation bit of the L2 read tags flips. After the reset the metadata cache and the
+       sampler's credit counter is cleared. After the reset the metadata cache and the
        staging tags are invalidated, and request credits return once ``ENABLE`` is set again. A write-back cut before its metadata
        write's handshake leaves the tile planes and correct in memory.
    * - ``ctl_rst_n``
