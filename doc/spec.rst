@@ -176,9 +176,36 @@ metadata cache. The metadata write is the commit point, because the compressed f
 the slot unpinned only after the metadata write's handshake at ``l2_wr``, and no metadata line is read while a write to it is pending
 in the unit.
 
+The following rules keep the order. Each was needed by the protocol models, described with them, or by the plan review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - A slot and its tracker entry are written at the end of the lookup cycle, so the next lookup sees them without a bypass.
+     - two requests for one tile one cycle apart make one fetch (O1)
+   * - A metadata line read and a metadata write to that line are never in flight together. A line read waits while a write-back
+       of a tile in that line runs (first sector write to the metadata write's handshake), and a write-back does not start while a
+       read of its line is outstanding.
+     - a line read accepted while the write is pending, or a late return after it, re-installs planes in the cache
+   * - The cache is updated, the slot unpinned and the tracker entry freed at the edge after the metadata write's handshake.
+     - an earlier unpin let another tile evict the slot while the write waited (O2)
+   * - A slot is evicted only when it is unpinned and every sector is ready.
+     - an incomplete fill or expansion would land in a reused slot
+   * - A write-back starts only with the epoch known, the stamp passed, the stamp word loaded and the expansion complete.
+     - the stamp word is read the cycle after the reservation
+   * - Fill reads are issued in sector order, and their returns may come in any order.
+     - each return carries its own tag
+   * - Invalidation ends only when the tracker is empty and no L2 read is outstanding.
+     - a fill return after the invalidation found no slot
+   * - Waiting requests go back to the request queue, and the lookup takes one request a cycle.
+     - replays share the lookup with new requests
+
 The specification states these assumptions about the neighbours:
 
-- The L2 performs this unit's reads and writes to one line in the order it accepted them.
+- The L2 performs this unit's reads and writes to one line in the order it accepted them, and a write accepted from this unit is
+  ordered before every access that the L2 accepts later from any port.
 - The L2 port for this unit takes ``rst_n`` and discards the unit's reads in flight while it is low.
 - The backend retires epochs without waiting on this unit, and no unretired stamp is 2^31 or more ahead of the retired epoch.
 - The backend sends its latest retired epoch again after every end of ``rst_n``.
@@ -186,6 +213,17 @@ The specification states these assumptions about the neighbours:
   issued, and keeps only clean copies until the tile's epoch retires.
 - The backend never writes a tile again before the sampler pass that reads it has ended and software has seen the unit's
   invalidation complete (``STATUS.BUSY`` clear after ``INVALIDATE``), which first drains every waiting write-back.
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering before and beside the RTL (``make model``, outside CI). The message model holds the sampler, the
+unit, an L2 that may stall and reorder across lines, and the backend, and fails on a message that a state does not expect. The cycle
+model steps the lookup pipeline edge by edge with the boundary registers, the staging tags with their sector ready bits, the tracker
+and the metadata cache. Both run at two tiles in one metadata line, two slots, two tracker entries and two outstanding requests, and
+check data, ownership, order and progress. They leave out the datapath, credits, registers and the 32-bit epoch arithmetic, and give
+a tile two sectors instead of four, because four did not finish within the five-minute limit. Their counterexamples are testbench
+tests.
 
 Clocks, resets and modes
 ------------------------
