@@ -536,12 +536,16 @@ Reset
      - all of the unit's traffic, registers and counters
 
 While ``rst_n`` is 0 the unit accepts nothing. Every output is registered, so the outputs follow the reset one edge late: from the
-first edge at which ``rst_n`` is sampled 0 until the first edge at which it is sampled 1 again, ``l2_rd_ret_ready``, ``axil_awready``,
-``axil_wready`` and ``axil_arready`` are 0, and ``samp_req_credit``, ``samp_ret_valid``, ``l2_rd_req_valid``, ``l2_wr_valid``,
-``axil_bvalid`` and ``axil_rvalid`` are 0. A transfer completed at the edge at which ``rst_n`` is first sampled 0 belongs to the
-traffic that the reset drops. An AXI4-Lite access accepted at or before that edge and not yet answered is answered after ``rst_n``
-rises, with SLVERR and no effect. An access presented while ``rst_n`` is 0 waits, and is accepted and performed normally afterwards.
-``ctl_rst_n`` acts alike on the AXI4-Lite ready and valid outputs, counted in ``ctl_clk`` edges.
+first edge at which ``rst_n`` is sampled 0 until the first edge at which it is sampled 1 again, ``l2_rd_ret_ready`` is 0, and
+``samp_req_credit``, ``samp_ret_valid``, ``l2_rd_req_valid`` and ``l2_wr_valid`` are 0. A transfer completed at the edge at which
+``rst_n`` is first sampled 0 belongs to the traffic that the reset drops.
+
+The AXI4-Lite slave follows ``rst_n`` at ``ctl_clk`` edges. Call E the first ``ctl_clk`` edge after the ``clk`` edge at which ``rst_n``
+is first sampled 0 (the same edge when both coincide). An access accepted at or before E and not yet answered is answered after
+``rst_n`` rises, with SLVERR and no effect. After E, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
+``axil_rvalid`` are 0 until ``rst_n`` has been sampled 1 again. An access presented while ``rst_n`` is 0 waits, and is accepted and
+performed normally afterwards. ``ctl_rst_n`` acts alike on the AXI4-Lite ready and valid outputs, from the first ``ctl_clk`` edge at
+which it is sampled 0.
 
 A write-back cut by ``rst_n`` before its metadata write's handshake leaves the tile in state planes, and its sectors hold either old
 data or correct depth, so the tile reads correctly afterwards. A cut after the handshake leaves it expanded.
