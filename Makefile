@@ -1,3 +1,8 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+.DEFAULT_GOAL := all
+
 TOP := ddu
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 # synthesis takes the kit's clock gate cell for the RTL's gate model
@@ -14,6 +19,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 -include model/model.mk
 -include tests.mk
+include checks/checks.mk
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_TECH := $(TECH)
