@@ -32,11 +32,9 @@ foreach inst [$block getInsts] {
 set db [ord::get_db]
 set flop_area [expr {[um [[$db findMaster DFFHQNx1_ASAP7_75t_R] getWidth]] * $row_height}]
 set scan_flop_area [expr {[um [[$db findMaster SDFHx1_ASAP7_75t_R] getWidth]] * $row_height}]
-set utilisation 0.50
-set aspect 2.2
-set core_area [expr {($cell_area + $flops * ($scan_flop_area - $flop_area) + $macro_area) / $utilisation}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] 2.16]
-set core_width [snap [expr {$core_area / $core_height}] 0.432]
+# outline fixed at RTL freeze: 50% utilisation at an aspect of 2.2 for the frozen netlist
+set core_width 255.744
+set core_height 118.80
 puts [format "floorplan: cells %.0f um2 (%d flops to scan), macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
     $cell_area $flops $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $flops * ($scan_flop_area - $flop_area) + $macro_area) / ($core_width * $core_height)}]]

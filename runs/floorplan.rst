@@ -22,6 +22,21 @@ the width of 0.432 um:
 The planned 231 x 105 um held 6,100 um2 of cells. The RTL has 7,702 um2 (14,122 registers), so the core grew by
 21%. The die adds a margin of 1.08 um (four rows) on each side for the pins.
 
+Outline at RTL freeze
+---------------------
+
+The outline was fixed at RTL freeze (commit ``5c2ed13``) from that netlist: 8,102 um2 of cells with 14,784 flops to scan and
+5,993 um2 of SRAMs.
+
+.. code-block:: text
+
+   A    = (8,102 + 14,784 * 0.0729 + 5,993) / 0.50 = 30,345 um2
+   H    = ceil(sqrt(A / 2.2) / 2.16) * 2.16      = 118.80 um
+   W    = ceil(A / H / 0.432) * 0.432            = 255.74 um
+
+``flow/floorplan.tcl`` now holds these two figures, and a later netlist is placed into the same outline. The die adds
+the 1.08 um margin on each side, 257.90 x 120.96 um.
+
 Macros
 ------
 
