@@ -58,14 +58,28 @@
       "tb/ddu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=uncontended",
+      "+test=o1_same_tile",
+      "+test=o2_write_held",
+      "+test=o4_epoch_withheld",
+      "+test=l1_epoch_jump",
+      "+test=l3_reset_in_writeback",
+      "+test=l4_reset_returns,r5_two_resets,reset_in_traffic",
+      "+test=l5_epoch_after_reset,l5_ctl_reset,r6_axi_in_reset",
+      "+test=r3_enable_after_reset,r1_invalidate_drain,control",
+      "+test=format",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
-  "spec": "doc/interface.rst",
-  "model": null,
+  "spec": "doc/spec.rst",
+  "model": "tb/ddu_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x34"

@@ -255,7 +255,7 @@ Format errors
 A tile in state planes has a format error if its count is 0 or above 4, or if any selector names a plane at or beyond the count.
 Such a tile is still expanded and returned. A sample whose selector is not below the count (every sample, for a count of 0 or
 above 4) is returned as +0.0, and the other samples as normal. The tile is never written back, its memory is left unchanged, and
-``FORMAT_ERRORS`` counts it once. A tile in the reserved state 3 is served as clear and counted the same way.
+``FORMAT_ERRORS`` counts it once. A tile in the reserved state 3 is served as clear, and ``FORMAT_ERRORS`` counts each request that finds it.
 
 Sampler request and return
 --------------------------
