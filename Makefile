@@ -20,6 +20,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tests.mk
 include checks/checks.mk
+include flow/backend.mk
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_TECH := $(TECH)

@@ -87,39 +87,69 @@ Units
    * - return
      - ``ddu_return``
      - return credits, return arbitration, return register
+   * - metadata cache
+     - ``ddu_meta_cache``, ``ddu_sram_meta``
+     - metadata SRAM wrapper and the choice of its one user each cycle
    * - control
      - ``ddu_ctl_axil``, ``ddu_ctl_regs``
      - AXI4-Lite slave on ``ctl_clk``; registers and counters on ``clk``
 
 Every register bank of eight bits or more with a load enable is clocked through the clock gate wrapper ``ddu_clock_gate``, whose test
-enable is ``scan_en``. Both SRAMs are used only through their wrappers.
+enable is ``scan_en``, by way of ``ddu_gated_register``. Synthesis takes the kit's integrated clock gate in place of the wrapper's
+latch and AND. Both SRAMs are used only through their wrappers.
 
 Pipeline
 --------
 
-A staged read takes 5 cycles from the edge that samples the request to the edge at which the sampler can sample the return. The
+A staged read takes 5 cycles from the edge that samples the request to the edge at which the sampler samples the return. The
 specification allows 6.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - register loaded
+     - staged read
    * - 0
      - request input register (south boundary)
    * - 1
-     - metadata SRAM read of word 0 and staging tag search
+     - lookup stage: staging tag search result and the metadata port's grant; the metadata SRAM captures the word 0 read
    * - 2
-     - outcome: tag compare on the SRAM output, slot hit and sector readiness
+     - outcome on the SRAM output and tag compare; bank command register loaded, return credit taken, request entry freed
    * - 3
-     - bank command register (arbitration, bank address)
+     - the staging banks capture the read
    * - 4
-     - bank read in the SRAMs
+     - return register, through the crossbar (south boundary), and the request credit pulse
    * - 5
-     - return register, through the crossbar (south boundary)
+     - the sampler samples ``samp_ret_valid``
 
 The metadata read and its tag compare share one cycle: SRAM clock to output is 240 ps with derate, which leaves about 700 ps for the
-17-bit compare and the outcome. A lookup that follows an update of the same cache entry sees the update.
+17-bit compare and the outcome.
+
+A planes tile with its metadata cached reserves its slot and tracker entry at edge 2 and queues the compressed form read, and reads
+its stamp word at edge 3. The expander takes the returned line one cycle after it lands and emits the four quad writes 7 to 10
+cycles later. The last quad write sets the slot's ready bits, and the waiting request wakes, replays and is returned 7 cycles after
+that write. A fill issues its four sector reads on consecutive cycles and writes each returned sector through the bank command
+register, setting that sector's ready bit. A metadata miss queues a line read, and on its return the cache takes all eight entries
+of the line in 16 SRAM writes (word 0, then word 1 of each entry), after which the waiting requests replay.
+
+The metadata SRAM has one port, shared in this order of priority: stamp reads, the cache's own writes (start-up and invalidation
+sweep, line fills, the update after a write-back), then lookups. A lookup that loses the port, or that follows an update of the
+same entry, replays. Waiting requests replay oldest first and ahead of new requests, so that a request woken by a line fill looks up
+before a younger one can evict that line's entries. A line fill waits until the requests woken by the previous fill have looked up.
+
+The bank arbiter gives expansion writes absolute priority. Staged reads then take turns with fill writes and write-back reads, and a
+staged read that loses waits in a four-entry queue. A clear return takes the return register in a cycle without staged data, and a
+staged read is held back one cycle when a clear return waits and no gap is coming.
+
+Slots are replaced in round-robin order, skipping pinned slots, slots still filling, and slots with staged reads queued. A write-back
+starts from the lowest-numbered tracker entry whose epoch has passed, one tile at a time. Its sector reads take the banks at the
+lowest priority, with at most two sectors between the banks and the write port, and the metadata write follows the fourth sector.
+After the metadata write's handshake, the cache entry is updated if it still holds the tile, then the slot is unpinned and the entry
+freed. A tile with a format error releases its tracker entry at its last quad write and stays staged, with +0.0 at its bad samples.
+
+The L2 read return enters a two-entry buffer with a registered ready. Each AXI4-Lite access crosses to the ``clk`` domain with a
+request and acknowledge handshake, and its response is given once the register has been written or read. A write and a read that
+wait together are taken write first.
 
 Memories
 --------
