@@ -512,7 +512,9 @@ base registers and ``CLEAR_DEPTH``, and sets ``ENABLE``. Once both have happened
 Between sampler passes software writes ``INVALIDATE``, with no request outstanding. The unit sets ``BUSY``, completes every waiting
 write-back (which needs the epoch notifications that allow them), then invalidates the metadata cache and the staging tags, and
 clears ``BUSY``. The backend may write a surface again only after software has read ``BUSY`` as 0 following the invalidation. A
-request sent while ``BUSY`` is 1 is held until it clears.
+request sent while ``BUSY`` is 1 is held until it clears, and belongs to the next pass. ``INVALIDATE`` is ignored while ``BUSY``
+is 1 and during the start-up invalidation, which does not set ``BUSY``. ``READY`` is set once the 16 request credits have been sent
+after ``rst_n``.
 
 The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for the tile can be
 issued, and keeps only clean copies of them until the tile's epoch retires.
