@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/place.def"
+def = "build/flow/final.def"
+gds = "build/flow/views/ddu.gds"
 
 [[mode]]
 name = "func"

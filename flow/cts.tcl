@@ -1,0 +1,144 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_corner_libraries {SS FF}
+read_db [file join $build place.odb]
+read_constraints
+source [file join $tech fastroute.tcl]
+set block [ord::get_db_block]
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# clock wires on M5
+# the platform estimates clock wires at 51 ohm/um, against 19 on M5, and a tree built for that
+# comes out long and late
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# the tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
+# next to them. Their pins are hung on the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set srams [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+puts "cts: [dict size $srams] SRAM clock pins taken off [lsort -unique [dict values $srams]]"
+
+# trees
+# both clocks enter at the middle of the north edge. The clock gates stay as the RTL has them,
+# without copies.
+clock_tree_synthesis -no_gate_clones
+report_cts
+
+# SRAMs on the register tree
+# each SRAM gets a buffer of its own, fed from the tree net nearest its pin that feeds leaf buffers,
+# so it is clocked with the leaves and adds no load to any register's net. Only buffers and an
+# even number of inverters lie on the way, no clock gate.
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc tree_nets {root} {
+    set found {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inversions
+        set sinks 0
+        set repeaters {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                lappend repeaters $iterm
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue [list $next [expr {$inversions + [string match *INV* [[$inst getMaster] getName]]}]]
+                }
+            } elseif {![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+                incr sinks
+            }
+        }
+        dict set found [$net getName] [list $inversions $sinks $repeaters]
+    }
+    return $found
+}
+
+set sram_clock_cell BUFx6f_ASAP7_75t_R
+dict for {name clock} $srams {
+    set pin [[$block findInst $name] findITerm clk]
+    set box [$pin getBBox]
+    set nets [tree_nets [$block findNet $clock]]
+    set best ""
+    set best_distance 0
+    dict for {net_name entry} $nets {
+        lassign $entry inversions - repeaters
+        if {$inversions % 2} continue
+        foreach iterm $repeaters {
+            set out [[[$iterm getInst] findITerm Y] getNet]
+            if {$out eq "NULL" || [lindex [dict get $nets [$out getName]] 1] == 0} continue
+            lassign [$iterm getAvgXY] - x y
+            set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net_name
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no tree net of $clock for $name" }
+    $pin connect [$block findNet $best]
+    insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins $name/clk] \
+        -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name sram_clock -net_name sram_clock
+    puts [format "cts: %s clocked from %s, %.1f um from a leaf buffer" $name $best [um $best_distance]]
+}
+
+# trees evened out with the SRAM buffers in place
+estimate_parasitics -placement
+repair_clock_tree
+
+# ctl_clk delayed to clk
+# ctl_clk is clk halved outside the block, with its rising edges on clk's, so paths between the two
+# see the difference of their trees as skew. The tree builder balances each clock alone, and the
+# 110 registers of ctl_clk come out about 90 ps (SS) ahead of clk's. Buffers after the ctl_clk port
+# bring its mean arrival to clk's.
+set ::clock_tree_built 1
+set delay_cell BUFx4_ASAP7_75t_R
+set delays 0
+estimate_parasitics -placement
+while {1} {
+    set gap [lindex [clock_gaps] 0]
+    puts [format "cts: ctl_clk %.1f ps ahead of clk at SS after %d delay buffers" $gap $delays]
+    if {$gap < 12.0} break
+    if {$delays == 12} { error "cts: ctl_clk still $gap ps ahead of clk after $delays buffers" }
+    insert_buffer -net ctl_clk -buffer_cell $delay_cell -buffer_name ctl_clk_delay -net_name ctl_clk_delay
+    incr delays
+    estimate_parasitics -placement
+}
+
+balance_clocks -placement
+detailed_placement
+
+# port budgets against the tree
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts-tree
+
+# setup at SS, hold at FF
+# hold aims 5 ps past the limit, which routing may take back; the SRAM inputs need 50 ps of hold
+# at every corner and get their buffers here
+repair_timing -setup_margin 0 -hold_margin 5
+buffer_bare_inputs
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_stage cts
+
+save cts

@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_views
+read_def $::env(FLOW_DEF)
+
+# signal wires shown, supply straps and fillers hidden
+set image [file normalize $::env(FLOW_IMAGE)]
+gui::show [join [list \
+    {gui::set_display_controls "Nets/Power" visible false} \
+    {gui::set_display_controls "Nets/Ground" visible false} \
+    {gui::set_display_controls "Instances/Physical/*" visible false} \
+    "save_image -width 800 $image"] "; "] false
