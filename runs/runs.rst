@@ -48,6 +48,26 @@ and fill aside. Overflow and DRC wait for routing.
      -
      - 9,158
      - ``place_reset_gates.rst``
+   * - first route
+     - RTL before freeze
+     - detailed route
+     - +23.9
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 9,722
+     - ``route_first.rst``
+   * - frozen RTL
+     - RTL of ``5c2ed13``
+     - detailed route
+     - +39.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 10,252
+     - ``route_first.rst``
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
