@@ -1,6 +1,9 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 
+# procedures that the layout scripts call for the tool's own steps
+export FLOW_HOOKS := tools/hooks.tcl
+
 # synthesis: $(1) netlist, $(2) parameter assignments such as LANES=12
 define synthesize
 THREADS=$(THREADS) TOP=$(TOP) RTL="$(SYNTH_RTL)" PARAMETERS="$(2)" SDC=$(FUNC_SDC) MACROS="$(MACROS)" \
