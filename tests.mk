@@ -1,6 +1,6 @@
 CI_BUILD ?= build/ci
 CI_THREADS ?= 4
-TEST_CHECKS ?= lock,design,bench
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
 GATE_PROOF := $(CI_BUILD)/eqcheck/gate
 PLACE_PROOF := $(CI_BUILD)/eqcheck/place
 

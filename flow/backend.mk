@@ -5,7 +5,7 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
-BACKEND_TCL := flow/setup.tcl flow/corners.tcl
+BACKEND_TCL := flow/setup.tcl flow/corners.tcl tools/hooks.tcl
 
 export FLOW_VIEWS := $(VIEWS)
 

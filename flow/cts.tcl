@@ -95,7 +95,7 @@ dict for {name clock} $srams {
 
 # trees evened out with the SRAM buffers in place
 estimate_parasitics -placement
-repair_clock_tree
+even_clock_trees
 
 # ctl_clk delayed to clk
 # ctl_clk is clk halved outside the block, with its rising edges on clk's, so paths between the two

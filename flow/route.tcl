@@ -71,8 +71,7 @@ puts "route: [detailed_route_num_drvs] violations after detailed routing"
 
 # repair on extracted wires
 # logic is not rebuilt here, so no port loses its buffer once the wires stand
-repair_routed_timing -setup_margin 0 -hold_margin 2 -extract_args [list -ext_model_file $rules] \
-    -repair_args [list -skip_remap] -route_args [list -output_drc $violations]
+repair_on_extracted_wires $rules $violations
 
 # filler
 # plain fillers only, since decap cells laid after routing can come too close to the M1 wires.
@@ -85,7 +84,7 @@ check_supplies
 # checks
 check_antennas
 drt::check_drc -output_file [file join $build route_check_drc.rpt]
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "route: $faults wiring faults"
 
 # saved before extraction, which drops the router's patches

@@ -3,6 +3,9 @@ set build $::env(FLOW_BUILD)
 set tech $::env(FLOW_TECH)
 set macros {fakeram_256x64 fakeram7_256x34}
 
+# steps that take the layout tool's own commands
+source $::env(FLOW_HOOKS)
+
 # a query that finds nothing is an error, in the constraints and in the scripts
 proc refuse_empty {command code result operation} {
     if {$code == 0 && $result eq "" && "-quiet" ni $command} {

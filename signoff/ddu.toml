@@ -49,3 +49,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk tree to the ctl_clk tree"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wstrb"]
+reason = "registers are whole 32-bit words: the interface ignores address bits 1:0 and the write strobes"
+
+[[allow]]
+what = "unread_input"
+names = ["samp_req_data[36]", "samp_req_data[37]", "samp_req_data[38]", "samp_req_data[39]", "samp_req_data[40]", "samp_req_data[41]", "samp_req_data[42]", "samp_req_data[43]", "samp_req_data[44]", "samp_req_data[45]", "samp_req_data[46]", "samp_req_data[47]", "samp_req_data[48]", "samp_req_data[49]", "samp_req_data[50]", "samp_req_data[51]", "samp_req_data[52]", "samp_req_data[53]", "samp_req_data[54]", "samp_req_data[55]", "samp_req_data[56]", "samp_req_data[57]", "samp_req_data[58]", "samp_req_data[59]", "samp_req_data[60]", "samp_req_data[61]", "samp_req_data[62]", "samp_req_data[63]"]
+reason = "reserved bits of the sampler request word, ignored by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rd_ret_tag[6]"]
+reason = "the kind bit of a read tag is for the L2; the unit finds the read by tag bits 5:0"
