@@ -135,3 +135,11 @@ test:
 endif
 
 FORCE:
+
+# whole sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks
+.PHONY: signoff
+signoff: views
+	signoff run signoff/ddu.toml --out build/signoff/ddu -j $(THREADS) > build/signoff.log 2>&1; \
+		status=$$?; tail -40 build/signoff.log; \
+		$(MAKE) check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest || status=1; \
+		exit $$status
