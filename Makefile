@@ -117,12 +117,12 @@ early: $(BUILD)/early/report.json
 $(BUILD)/pictures.sha: $(BUILD)/place.def FORCE
 	@$(call stamp,$(BUILD)/place.def flow/setup.tcl flow/picture.tcl $(TECH)/asap7_tech_7m.lef)
 
-$(BUILD)/place.png: $(BUILD)/pictures.sha
+runs/place.png: $(BUILD)/pictures.sha
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/place.def FLOW_IMAGE=$@ \
 		openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/picture.log; exit 1; }
 
-pictures: $(BUILD)/place.png
+pictures: runs/place.png
 
 # reference model and tests, in their own make files
 ifeq ($(wildcard model/model.mk),)

@@ -10,4 +10,4 @@ gui::show [join [list \
     {gui::set_display_controls "Nets/Ground" visible false} \
     {gui::set_display_controls "Layers/*" visible false} \
     {gui::set_display_controls "Instances/Physical/*" visible false} \
-    "save_image -width 1600 $image"] "; "] false
+    "save_image -width 1000 $image"] "; "] false
