@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan
 and the requirements followed. Each fault found is listed with its failing case, its severity, the fix taken into the specification,
-and the test or run that covers it. Tests are runs of the top-level testbench, listed with the testbench. Where a cell says
-"open", the test or run has not passed yet.
+and the test or run that covers it. Tests are runs of the top-level testbench, listed with the testbench, and every test named
+here passes on the frozen RTL.
 
 First review
 ------------
@@ -72,7 +72,7 @@ First review
      - The south strip could not carry a full 8 x 8 crossbar, the fill permutation and the broadcasts (1,184 tracks needed, 820 free).
      - serious
      - Bank map ``y XOR f(wx)``, even rows first, two 4 x 4 crossbar halves; the write permutation sits north of the bank row.
-     - global route of the placed floorplan with no overflow in the strip (open)
+     - global route of the frozen design with no overflow, and a detailed route with no router violation (``runs/route_first.rst``)
    * - B3
      - The unit table left out port buffers and hold cells, and 12 lanes save only about 1,000 cells.
      - minor
