@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # M5 straps feed the rails every 10.8 um, and M6 and M7 carry the current across. The feed
 # points lie on M7, one every 20 um along each strap, so its straps of one net stand 20 um apart.
-# M6 is twice its first width, and so are the M5 straps over the SRAMs, because the west bank, 15 um
+# M6 is twice its first width, and the M5 straps over the SRAMs nearly so, because the west bank, 15 um
 # from its nearest VDD strap on M7, dropped 3.03% with the first grid.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # M5 straps over each SRAM cross its M4 supply stripes. Its halo is half the rows' one, so the
 # core straps still reach the rails next to the macro.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x34} -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid srams -layer M5 -width 0.24 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
