@@ -66,13 +66,13 @@
       "+test=workload",
       "+test=uncontended",
       "+test=o1_same_tile",
-      "+test=o2_write_held",
+      "+test=o2_write_held,m2_line_read_held",
       "+test=o4_epoch_withheld",
       "+test=l1_epoch_jump",
       "+test=l3_reset_in_writeback",
       "+test=l4_reset_returns,r5_two_resets,reset_in_traffic",
       "+test=l5_epoch_after_reset,l5_ctl_reset,r6_axi_in_reset",
-      "+test=r3_enable_after_reset,control,r1_invalidate_drain",
+      "+test=r3_enable_after_reset,control,r1_invalidate_drain,m1_invalidate_held_fill",
       "+test=format",
       "+test=random +seed=1"
     ],
