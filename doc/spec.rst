@@ -253,7 +253,8 @@ model steps the lookup pipeline edge by edge with the boundary registers, the st
 and the metadata cache. Both run at two tiles in one metadata line, two slots, two tracker entries and two outstanding requests, and
 check data, ownership, order and progress. They leave out the datapath, credits, registers and the 32-bit epoch arithmetic, and give
 a tile two sectors instead of four, because four did not finish within the five-minute limit. Their counterexamples are testbench
-tests.
+tests: ``m1_invalidate_held_fill`` and ``m2_line_read_held`` for the two message orders, and ``o1_same_tile`` and
+``o2_write_held`` for the two pipeline cases.
 
 Clocks, resets and modes
 ------------------------
