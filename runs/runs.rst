@@ -68,7 +68,29 @@ and fill aside. Overflow and DRC wait for routing.
      - 0
      - 10,252
      - ``route_first.rst``
+   * - first sign-off
+     - RTL of ``5c2ed13``
+     - sign-off
+     - +46.7
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 508 (V1.S.2)
+     - 10,252
+     - ``signoff_first.rst``
+   * - widened grid
+     - RTL of ``5c2ed13``, grid of ``2506608``
+     - sign-off
+     - +20.9
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 501 (V1.S.2)
+     - 10,204
+     - ``signoff_second.rst``
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
-technology, the lane count figures, the outline and the flow's checks.
+technology, the lane count figures, the outline and the flow's checks. From the first route on, WNS and hold are
+sign-off's or the flow's figures after extraction, with propagated clocks, and the DRC column counts the deck's
+faults of a class that stock blocks do not have.
