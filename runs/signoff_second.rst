@@ -25,9 +25,12 @@ a CI run.
    * - setup slack, func SS (ps)
      - +46.7
      - +20.9
-   * - hold slack, func FF (ps)
+   * - hold slack, func FF register paths (ps)
      - +7.0
      - +6.3
+   * - sign-off's hold figure, every mode, corner and check (ps)
+     - not kept
+     - +1.0
    * - static drop, VDD
      - 3.03%
      - 2.10%
@@ -45,4 +48,6 @@ The wider M6 and SRAM M5 straps brought the drop under its limit with a third to
 26 ps, which is the spread between two placements and routes of the same netlist rather than an effect of the
 grid: the worst path is again inside a lane, and the flow's own figure after routing was +15.1 ps.
 
-The V1.S.2 faults remain, and stand in ``signoff/pending``.
+The V1.S.2 faults remain, and stand in ``signoff/pending``. The check ``record`` ended in an error, because
+``runs/signoff.csv`` had no row yet: the runs so far were made without ``--record``. A third run with ``--record``
+writes it.
