@@ -63,7 +63,7 @@ $(PLACE_PROOF)/in/synth.v: $(BUILD)/synth.v tools/stages.tcl tools/tests.mk
 	rm -rf $(PLACE_PROOF)/in/stages
 	mkdir -p $(PLACE_PROOF)/in/stages
 	$(call synthesize,$@,$(PARAMETERS))
-	@cmp -s $@ $(BUILD)/synth.v || { echo "eqcheck-place: the stages come from a netlist other than $(BUILD)/synth.v"; \
+	@cmp -s $@ $(BUILD)/synth.v || { echo "equivalence: the stages come from a netlist other than $(BUILD)/synth.v"; \
 		rm -f $@; exit 1; }
 
 $(PLACE_PROOF)/in/place.v: $(BUILD)/place.def tools/netlist.tcl tools/tests.mk
