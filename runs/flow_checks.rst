@@ -53,7 +53,7 @@ Not shown on a bad input: a grid that ``check_power_grid`` finds in pieces.
 Equivalence after placement
 ---------------------------
 
-``make eqcheck-place`` proves the netlist of the placed database, written from ``build/flow/place.odb`` after
+``make equivalence`` proves the netlist of the placed database, written from ``build/flow/place.odb`` after
 the scan stitch, equal to the RTL. It runs two proofs, and each passes only on exit code 0.
 
 .. list-table::
@@ -75,7 +75,7 @@ stages of a second synthesis run guide the search, and that run must give the fl
 The RTL's own clock gate could not serve in the placed proof: 646 registers found no partner and the search
 ended with no answer after 300 s, so the gate is proven on its own.
 
-On the RTL of 20 December (53,783 placed cells) the target took 33 s with 4 threads, of which eqcheck took
+On the RTL of 20 December (53,783 placed cells) the target took 33 s with 4 threads, of which the proof itself took
 18 s for the placed netlist and 1 s for the clock gate. The placed proof compared 1,213 outputs, 645 SRAM
 pins and 14,448 registers.
 
