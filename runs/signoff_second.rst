@@ -49,5 +49,5 @@ The wider M6 and SRAM M5 straps brought the drop under its limit with a third to
 grid: the worst path is again inside a lane, and the flow's own figure after routing was +15.1 ps.
 
 The V1.S.2 faults remain, and stand in ``signoff/pending``. The check ``record`` ended in an error, because
-``runs/signoff.csv`` had no row yet: the runs so far were made without ``--record``. A third run with ``--record``
-writes it.
+``runs/signoff.csv`` had no row yet: the runs so far were made without ``--record``. A third run of the same design with ``--record``
+wrote it (``runs/signoff.csv``) and ended SIGNOFF OPEN, with only the V1.S.2 item open and the same figures.
