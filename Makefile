@@ -23,6 +23,7 @@ include tools/tools.mk
 -include tests.mk
 include checks/checks.mk
 include flow/backend.mk
+include eco/eco.mk
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_TECH := $(TECH)
