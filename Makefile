@@ -14,6 +14,7 @@ DONT_USE ?= FAx1_*
 FUNC_SDC := constraints/ddu_func.sdc
 MACROS := fakeram_256x64 fakeram7_256x34
 THREADS := 8
+SIGNOFF_CONFIG ?= signoff/ddu.toml
 BUILD := build/flow
 TECH := build/tech
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -30,7 +31,7 @@ export FLOW_TECH := $(TECH)
 export FLOW_NETLIST := $(BUILD)/synth.v
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_SOUTH_PINS := flow/south_pins.txt
-export FLOW_SIGNOFF_CONFIG := signoff/ddu.toml
+export FLOW_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG)
 
 .PHONY: all tech synth floorplan pdn place early pictures lanes model test FORCE
 
@@ -139,11 +140,11 @@ endif
 
 FORCE:
 
-# whole sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks
+# release 1.0 sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks
 # the run adds its row to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
-.PHONY: signoff
-signoff: views
+.PHONY: signoff-base
+signoff-base: views
 	signoff run signoff/ddu.toml $(SIGNOFF_ARGS) --out build/signoff/ddu -j $(THREADS) > build/signoff.log 2>&1; \
 		status=$$?; tail -40 build/signoff.log; \
 		$(MAKE) check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \

@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_CONFIG := signoff/ddu_eco.toml
 ECO_PATCHES := $(foreach change,$(ECO_CHANGES),eco/$(change)/change.patch)
 
-.PHONY: eco-src eco-test
+.PHONY: eco-src eco-test eco-synth eco-route check-base check-base-selftest
 
 # the release 1.0 sources with the changes' patches, in the build folder
 $(ECO_BUILD)/src.sha: FORCE
@@ -26,3 +26,81 @@ eco-test: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only $(TEST_CHECKS) --out $(CI_BUILD)/eco_test -j $(CI_THREADS) > $(CI_BUILD)/eco_test.log 2>&1; \
 		status=$$?; tail -20 $(CI_BUILD)/eco_test.log; test $$status -eq 0 || exit $$status; \
 		tail -1 $(CI_BUILD)/eco_test.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' || { echo "eco-test: no verdict"; exit 1; }
+
+# synthesis of the changed sources with the release's settings
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_SYNTH_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SYNTH_RTL))
+
+$(ECO_FLOW)/synth.sha: $(ECO_SRC)/applied $(TECH_FILES) FORCE
+	@$(call stamp,$(ECO_SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(TECH)/asap7_tech_7m.lef $(TECH)/setRC.tcl,\
+		$(TOP) $(PARAMETERS) $(DONT_USE) $(MACROS))
+
+$(ECO_FLOW)/synth.v: private SYNTH_RTL := $(ECO_SYNTH_RTL)
+$(ECO_FLOW)/synth.v: $(ECO_FLOW)/synth.sha
+	$(call synthesize,$@,$(PARAMETERS))
+	grep -E "^(cells|registers|area|worst slack)" $@.results.txt
+
+eco-synth: $(ECO_FLOW)/synth.v
+
+# fan-in cones of the changed registers in the changed netlist
+ECO_CONES := $(foreach change,$(ECO_CHANGES),$(ECO_FLOW)/cone_$(change).tcl)
+
+$(ECO_FLOW)/cone_%.tcl: $(ECO_FLOW)/synth.v eco/%/registers.txt flow/eco_cone.py
+	python3 -B flow/eco_cone.py $< --top $(TOP) --registers $$(grep -v '^#' eco/$*/registers.txt) \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+# the ECO stage on the release 1.0 layout
+$(ECO_FLOW)/eco.sha: $(BUILD)/final.def $(ECO_CONES) FORCE
+	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(ECO_CONES) $(BACKEND_TCL) flow/eco.tcl tools/tools.mk \
+		$(TECH_FILES),$(ECO_CHANGES))
+
+$(ECO_FLOW)/route.def: $(ECO_FLOW)/eco.sha
+	FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_BASE=$(BUILD)/final.odb FLOW_ECO_BASE_SPEF=$(BUILD)/final.spef \
+		FLOW_ECO_CHANGES="$(ECO_CHANGES)" FLOW_ECO_CONES="$(ECO_CONES)" $(call layout,flow/eco.tcl,$(ECO_FLOW)/eco.log)
+	grep "^eco:" $(ECO_FLOW)/eco.log | grep -v "placed\|removed "
+
+eco-route: $(ECO_FLOW)/route.def
+
+# the rebuilt start layout held to release 1.0's record
+BASE_RUN := build/signoff/base
+BASE_FIGURES := placed_cells setup_slack_ns hold_slack_ns
+
+$(BASE_RUN)/report.json: $(BUILD)/final.def $(BUILD)/synth.v
+	signoff run signoff/ddu.toml --only placement,slack --out $(BASE_RUN) -j $(HANDOFF_THREADS) > build/signoff_base.log 2>&1; \
+		status=$$?; tail -5 build/signoff_base.log; test $$status -eq 0 || rm -f $@; exit $$status
+
+base_check = python3 -B checks/check_base.py --record eco/release_1.0.txt --files $(1) --report $(2) --figures $(BASE_FIGURES)
+
+check-base: $(BASE_RUN)/report.json
+	@$(call logged,$(call base_check,$(BUILD)/final.def $(BUILD)/final.v,$<),build/check_base.log)
+
+# the check shown failing on a report whose setup slack is 1 ps lower
+check-base-selftest: $(BASE_RUN)/report.json
+	mkdir -p build/check_base_selftest
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["setup_slack_ns"] -= 0.001; \
+		json.dump(r, open(sys.argv[2], "w"))' $< build/check_base_selftest/report.json
+	@$(call expect_failure,$(call base_check,$(BUILD)/final.def $(BUILD)/final.v,build/check_base_selftest/report.json),FAIL  setup_slack_ns,build/check_base_selftest/check_base.log)
+
+# release 1.1: the views of the ECO's layout, by the release 1.0 rules in a folder of its own
+ECO_RUN := build/signoff/ddu_eco
+ECO_CHECKS := build/eco/checks
+eco_make = $(MAKE) BUILD=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=$(ECO_RUN) -o $(ECO_FLOW)/route.def \
+	CHECKS_BUILD=$(ECO_CHECKS) CHECK_PLACED_DEF=$(ECO_FLOW)/final.def CHECK_PLACED_DB=$(ECO_FLOW)/final.odb \
+	CHECK_SYNTH_NETLIST=$(ECO_FLOW)/final.v CHECK_RTL="$(wildcard $(ECO_SRC)/rtl/*.sv)"
+
+.PHONY: eco-views signoff
+
+eco-views: $(ECO_FLOW)/route.def
+	$(eco_make) views
+
+# whole sign-off of release 1.1: the start layout rebuilt and held to release 1.0, the ECO and its views,
+# the sign-off command, then the project's own checks on the ECO's layout
+signoff:
+	$(MAKE) $(BUILD)/final.def $(ECO_FLOW)/synth.v
+	$(MAKE) -j 2 check-base eco-views
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_RUN) -j $(THREADS) > build/signoff_eco.log 2>&1; \
+		status=$$?; tail -40 build/signoff_eco.log; \
+		$(eco_make) check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
+			check-handoff-sdc-selftest || status=1; \
+		$(MAKE) check-base-selftest || status=1; \
+		exit $$status

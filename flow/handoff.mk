@@ -24,11 +24,11 @@ HANDOFF_VIEWS := $(HANDOFF_SDC) $(VIEWS)/ddu_ir.rpt
 # the reference registers are picked on the parasitics and Liberty that the sign-off timing reads, which
 # the flow's own SPEF does not match within 1 ps, so the sign-off command's extraction is run alone first
 $(BUILD)/extract.sha: $(BUILD)/final.def FORCE
-	@$(call stamp,$(BUILD)/final.def signoff/ddu.toml signoff/ddu.limits.toml $(TECH)/rcx_patterns_7m.rules)
+	@$(call stamp,$(BUILD)/final.def $(SIGNOFF_CONFIG) signoff/ddu.limits.toml $(TECH)/rcx_patterns_7m.rules)
 
 $(foreach corner,$(CORNERS),$(call handoff_spef,$(corner)) $(foreach vt,RVT LVT SLVT,$(call handoff_seq,$(vt),$(corner)))) &: \
 		$(BUILD)/extract.sha
-	signoff run signoff/ddu.toml --only parasitics --out $(HANDOFF_EXTRACT) -j $(THREADS) > $(BUILD)/extract.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(HANDOFF_EXTRACT) -j $(THREADS) > $(BUILD)/extract.log 2>&1 \
 		|| { tail -20 $(BUILD)/extract.log; exit 1; }
 
 define handoff_sdc_rules
@@ -59,7 +59,7 @@ $(BUILD)/ir_power.rpt: $(BUILD)/ir_power.sha
 
 # static IR drop on both rails
 $(BUILD)/ir.sha: $(BUILD)/ir_power.rpt FORCE
-	@$(call stamp,$(BUILD)/final.def $(BUILD)/ir_power.rpt signoff/ddu.toml signoff/ddu.limits.toml flow/ir_report.tcl \
+	@$(call stamp,$(BUILD)/final.def $(BUILD)/ir_power.rpt $(SIGNOFF_CONFIG) signoff/ddu.limits.toml flow/ir_report.tcl \
 		flow/setup.tcl tools/hooks.tcl $(TECH)/asap7_tech_7m.lef $(TECH)/setRC.tcl)
 
 $(VIEWS)/ddu_ir.rpt: $(BUILD)/ir.sha
