@@ -2,6 +2,7 @@
 """Draw the placed or routed DEF as macros, standard cells and pins, without wires."""
 
 import argparse
+import fnmatch
 import re
 
 import klayout.db as db
@@ -29,13 +30,16 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for the cells' sizes")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", nargs=2, action="append", default=[], metavar=("PATTERN", "COLOR"),
+                        help="instances whose names match PATTERN drawn on top in COLOR, such as spare_* ff9900")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("ddu")
-    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "cell", "macro", "pin"], 1)}
+    kinds = ["die", "cell", "macro", "pin"] + [pattern for pattern, _ in args.mark]
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 
     # components and pins of the DEF, in its own units
     section = None
@@ -55,18 +59,24 @@ def main():
             elif text.startswith("END "):
                 section = None
             elif section == "COMPONENTS":
-                found = re.search(r"^- \S+ (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
-                if not found or found.group(1) not in sizes:
+                found = re.search(r"^- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                if not found or found.group(2) not in sizes:
                     continue
-                width, height = sizes[found.group(1)]
-                if found.group(4) in ("E", "W", "FE", "FW"):
+                name, master = found.group(1), found.group(2)
+                width, height = sizes[master]
+                if found.group(5) in ("E", "W", "FE", "FW"):
                     width, height = height, width
-                x = int(found.group(2)) / units
-                y = int(found.group(3)) / units
+                x = int(found.group(3)) / units
+                y = int(found.group(4)) / units
                 kind = "macro" if height > 1.0 else "cell"
-                if found.group(1).startswith(("FILLER", "TAPCELL")):
+                if master.startswith(("FILLER", "TAPCELL")):
                     continue
                 top.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
+                marked = [pattern for pattern, _ in args.mark if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+                if marked:
+                    # marked cells are drawn at least 1.5 um wide to be seen at this scale
+                    grow = max(0.0, (1.5 - width) / 2)
+                    top.shapes(layers[marked[0]]).insert(db.DBox(x - grow, y - 0.5, x + width + grow, y + height + 0.5))
             elif section == "PINS":
                 if text.startswith("- "):
                     supply = False
@@ -82,7 +92,9 @@ def main():
     view.show_layout(layout, False)
     # the last layer in the list is drawn on top
     fills = {"pin": 0xff3030, "macro": 0x6abf4b, "cell": 0x5a7fa8, "die": 0xffffff}
-    for kind in ["die", "cell", "macro", "pin"]:
+    for pattern, color in args.mark:
+        fills[pattern] = int(color, 16)
+    for kind in kinds:
         properties = lay.LayerPropertiesNode()
         properties.source_layer_index = layers[kind]
         properties.fill_color = fills[kind]
