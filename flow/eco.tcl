@@ -23,6 +23,17 @@ set setup_before [worst_slack SS max]
 set hold_before [worst_slack FF min]
 puts [format "eco: start setup SS %.1f ps, hold FF %.1f ps" $setup_before $hold_before]
 
+# slack at the changed registers' inputs
+proc changed_slack {stage} {
+    global changed_registers
+    set pins [get_pins [lmap name $changed_registers { string cat $name /D }]]
+    foreach {side corner} {max SS min FF} {
+        set paths [find_timing_paths -path_delay $side -scenes $corner -to $pins -group_path_count 1 -sort_by_slack]
+        set slack($side) [sta::time_sta_ui [[lindex $paths 0] slack]]
+    }
+    puts [format "eco: %s changed registers setup SS %.1f ps, hold FF %.1f ps" $stage $slack(max) $slack(min)]
+}
+
 # start cells, their places and the start nets
 set start_places [dict create]
 foreach inst [$block getInsts] {
@@ -171,6 +182,12 @@ proc sweep_dead {nets} {
 remove_fillers
 global_route -start_incremental
 set ::cell_number 0
+set changed_registers {}
+foreach cone $::env(FLOW_ECO_CONES) {
+    source $cone
+    foreach root $cone_roots { lappend changed_registers [lindex $root 0] }
+}
+changed_slack start
 foreach change $::env(FLOW_ECO_CHANGES) cone $::env(FLOW_ECO_CONES) {
     source $cone
     set before [llength $added]
@@ -224,7 +241,55 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus $status
 }
 check_placement -verbose
-set moved 0
+
+# repair on the new cells alone
+# touched nets are timed on estimates and the rest on the start parasitics. Start cells and the nets
+# between them are held, so repair can only size new cells and buffer new nets.
+proc hold_start {value} {
+    global start_places touched
+    set block [ord::get_db_block]
+    foreach name [dict keys $start_places] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setDoNotTouch $value }
+    }
+    set free [dict create]
+    foreach name $touched { dict set free $name 1 }
+    foreach net [$block getNets] {
+        if {![dict exists $free [$net getName]]} { $net setDoNotTouch $value }
+    }
+}
+
+set masters [dict create]
+foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getName] }
+hold_start 1
+repair_timing -setup_margin 0 -hold_margin 0
+hold_start 0
+set resized 0
+foreach inst $added {
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} { incr resized }
+}
+set buffers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] || [dict exists $masters $name]} continue
+    incr buffers
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend touched [[$iterm getNet] getName] }
+    }
+}
+puts "eco: repair sized $resized new cells and added $buffers buffers"
+if {$buffers || $resized} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_places [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach name [dict keys $start_places] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus [lindex [dict get $start_places $name] 3] }
+    }
+    check_placement -verbose
+}
 foreach inst $added {
     puts [format "eco: placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] {*}[lmap v [$inst getLocation] { um $v }]]
 }
@@ -239,6 +304,7 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
+changed_slack global-route
 puts [format "eco: global route setup SS %.1f ps, hold FF %.1f ps" [worst_slack SS max] [worst_slack FF min]]
 
 set violations [file join $build eco_drc.rpt]
@@ -263,6 +329,7 @@ if {[detailed_route_num_drvs] || $faults} {
 
 extract_parasitics -ext_model_file $rules
 report_stage eco
+changed_slack extracted
 puts [format "eco: %d cells added, %d removed, %d nets rerouted, setup SS %.1f ps (start %.1f), hold FF %.1f ps (start %.1f), %d s" \
     [llength $added] [llength $removed] [llength $rerouted] [worst_slack SS max] $setup_before [worst_slack FF min] $hold_before \
     [expr {[clock seconds] - $start_time}]]
