@@ -14,9 +14,12 @@ CHECK_RTL ?= $(wildcard rtl/*.sv)
 CHECK_MACRO_MODELS ?= sim/fakeram_256x64.sv sim/fakeram7_256x34.sv
 CHECK_LEF ?= $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_PLATFORM)/lef/fakeram7_256x34.lef
+SPARE_LIST ?= build/eco/flow/spares.csv
+SPARE_DEF ?= build/eco/flow/final.def
 
 floorplan_check = python3 -B checks/check_floorplan.py $(1) --lef $(CHECK_LEF) --settings $(CHECK_SETTINGS) \
                   --south-order $(CHECK_SOUTH_ORDER)
+spares_check = python3 -B checks/check_spares.py $(1) $(2) --lef $(CHECK_LEF)
 prepare_sim = python3 -B checks/prepare_sim.py $(1) --out $(2) --kit-models $(CHECK_PLATFORM)/verilog/stdcell \
               --macro-models $(CHECK_MACRO_MODELS) --lef $(CHECK_LEF)
 
@@ -28,7 +31,7 @@ expect_failure = if $(1) > $(3) 2>&1; then echo "selftest: passed a bad input, s
                  grep -q '$(2)' $(3) || { echo "selftest: failed without '$(2)', see $(3)"; exit 1; }; \
                  echo "selftest: $(notdir $(basename $(3))) failed on its bad input: $(2)"
 
-.PHONY: check-floorplan check-scan check-xprop check-xprop-netlist check-selftest
+.PHONY: check-floorplan check-scan check-xprop check-xprop-netlist check-selftest check-spares check-spares-selftest
 
 check-floorplan: $(CHECK_PLACED_DEF)
 	mkdir -p $(CHECKS_BUILD)
@@ -69,3 +72,17 @@ check-selftest: $(CHECK_PLACED_DEF) $(CHECK_SCAN_NETLIST) $(CHECK_SYNTH_NETLIST)
 	$(call prepare_sim,xprop,$(CHECK_SELFTEST)/xprop) --netlist $(CHECK_SELFTEST)/reset_cut.v
 	@$(call expect_failure,$(call check_simulate,$(CHECK_SELFTEST)/xprop/files.f,xprop_tb),control outputs unknown,$(CHECK_SELFTEST)/reset_cut.log)
 	@echo "selftest: 4 passed, 0 failed"
+
+# spare cells of the ECO layout against their list
+check-spares: $(SPARE_LIST) $(SPARE_DEF)
+	mkdir -p $(CHECKS_BUILD)
+	@$(call logged,$(call spares_check,$(SPARE_LIST),$(SPARE_DEF)),$(CHECKS_BUILD)/spares.log)
+
+check-spares-selftest: $(SPARE_LIST) $(SPARE_DEF)
+	mkdir -p $(CHECK_SELFTEST)
+	python3 -B checks/mutate.py spare-moved $(SPARE_LIST) $(CHECK_SELFTEST)/spare_moved.csv
+	@$(call expect_failure,$(call spares_check,$(CHECK_SELFTEST)/spare_moved.csv,$(SPARE_DEF)),FAIL  listed,$(CHECK_SELFTEST)/spare_moved.log)
+	python3 -B checks/mutate.py spare-cluster-gone $(SPARE_LIST) $(CHECK_SELFTEST)/spare_cluster_gone.csv
+	python3 -B checks/mutate.py spare-cluster-gone $(SPARE_DEF) $(CHECK_SELFTEST)/spare_cluster_gone.def
+	@$(call expect_failure,$(call spares_check,$(CHECK_SELFTEST)/spare_cluster_gone.csv,$(CHECK_SELFTEST)/spare_cluster_gone.def),FAIL  distance,$(CHECK_SELFTEST)/spare_cluster_gone.log)
+	@echo "selftest: 2 passed, 0 failed"

@@ -69,9 +69,47 @@ def reset_cut(text):
     return changed
 
 
+def spare_moved(text):
+    """Move the first spare cell of a spare list by one site, so the list no longer matches its layout."""
+    lines = text.splitlines(keepends=True)
+    if len(lines) < 2 or not lines[0].startswith("instance,cell,x_um,y_um,cluster"):
+        raise CheckError("not a spare list")
+    fields = lines[1].rstrip("\n").split(",")
+    fields[2] = f"{float(fields[2]) + 0.054:.3f}"
+    lines[1] = ",".join(fields) + "\n"
+    return "".join(lines)
+
+
+def spare_cluster_gone(text):
+    """Delete the spare cluster nearest the north-west corner from a layout or from a spare list."""
+    if text.startswith("instance,cell,x_um,y_um,cluster"):
+        rows = [line.split(",") for line in text.splitlines()[1:]]
+        placed = [(float(x) - float(y), cluster) for _, _, x, y, cluster in rows]
+    else:
+        placed = [(int(x) - int(y), cluster) for cluster, x, y in
+                  re.findall(r"^\s*-\s+spare_(\d+)_\S+\s+\S+[^;]*?\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", text, re.M)]
+    if not placed:
+        raise CheckError("no spare cell found")
+    cluster = min(placed)[1]
+    if text.startswith("instance,cell"):
+        lines = text.splitlines(keepends=True)
+        return lines[0] + "".join(line for line in lines[1:] if line.rstrip("\n").split(",")[4] != cluster)
+    statement = re.compile(r"^\s*-\s+spare_%s_[^;]*;\n" % cluster, re.M)
+
+    def drop(section):
+        kept, count = statement.subn("", section.group(3))
+        return f"{section.group(1)} {int(section.group(2)) - count} ;{kept}END {section.group(1)}"
+
+    text, sections = re.subn(r"^(COMPONENTS|NETS)\s+(\d+)\s*;(.*?)^END \1", drop, text, flags=re.M | re.S)
+    if sections != 2:
+        raise CheckError("no COMPONENTS or NETS section")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bad copies of a layout or netlist for the self-test.")
-    parser.add_argument("fault", choices=["clock-south", "bank-turned", "gate-blocked", "reset-cut"])
+    parser.add_argument("fault", choices=["clock-south", "bank-turned", "gate-blocked", "reset-cut", "spare-moved",
+                                                   "spare-cluster-gone"])
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -84,11 +122,15 @@ def main():
             text = bank_turned(text, args.source)
         elif args.fault == "gate-blocked":
             text = gate_blocked(text, args.source)
+        elif args.fault == "spare-moved":
+            text = spare_moved(text)
+        elif args.fault == "spare-cluster-gone":
+            text = spare_cluster_gone(text)
         else:
             text = reset_cut(text)
         with open(args.target, "w") as handle:
             handle.write(text)
-    except (CheckError, OSError, KeyError) as error:
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"mutate: {args.fault}: {error}")
         return 1
     print(f"mutate: {args.fault} written to {args.target}")
