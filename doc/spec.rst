@@ -327,6 +327,83 @@ east end, above the narrow request pins. Signals use M2 to M7.
 The south strip's horizontal tracks, about 820 in 20 um on M2, M4 and M6 after straps and the router's adjustment, carry the two
 crossbar halves (256 wires each, about 115 um long) and local wiring, so the write permutation is kept out of the strip.
 
+Spare cells
+-----------
+
+From release 1.1 the layout holds spare cells, so that a later change can be made in metal alone. They are added in free sites of
+the routed layout after the fillers are removed (``flow/spares.tcl``), and no placed cell moves. The spares come in clusters, each
+with the cells below, all RVT, and its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs tied
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``nand2``
+     - ``NAND2xp33_ASAP7_75t_R``
+     - 4
+     - high
+   * - ``nor2``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 4
+     - low
+   * - ``inv``
+     - ``INVxp33_ASAP7_75t_R``
+     - 4
+     - low
+   * - ``aoi21``
+     - ``AOI21xp33_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``oai21``
+     - ``OAI21xp33_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - low
+
+Each input is tied to the level at which its gate serves as a smaller one when only some of its inputs are moved: a NAND2 with one
+input moved is an inverter, for example. A tie cell (``TIELOx1_ASAP7_75t_R`` or ``TIEHIx1_ASAP7_75t_R``) drives at most 12 inputs,
+so a cluster has three ``tielo`` and two ``tiehi`` cells. The outputs are on no net. The spare flops have ``CLK``, ``D``, ``SE`` and
+``SI`` tied low, so they draw no clock power and are on no scan chain. The combinational spares and the ties are dont_touch. The flops
+are not, because a dont_touch flop stops the clock tree builder.
+
+The clusters stand on a grid of about 20 um over the core, 13 by 6 points on the present outline, and a point that lies on a macro is
+dropped. Further clusters go to the control cluster (2), the south strip (4) and the register logic (1), each at the point of its
+region that lies farthest from the clusters placed before it. Clusters are then added wherever a point of the rows is still out of
+reach. Every point of the rows must lie within 20 um, measured along x plus y, of a spare logic cell, and tie cells do not count.
+
+An instance is named ``spare_<cluster>_<kind>_<index>`` (``spare_07_nand2_3``), and the tie nets ``spare_<cluster>_low_<index>`` and
+``spare_<cluster>_high_<index>``. The spare list view is a CSV file with a header line and one line for each spare cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - instance name
+   * - ``cell``
+     - cell name
+   * - ``x_um``, ``y_um``
+     - placed corner as in the DEF, in um
+   * - ``cluster``
+     - cluster number, as in the name
+
+``make check-spares`` holds the final layout to the list and to these rules.
+
 Power grid
 ----------
 
