@@ -375,8 +375,8 @@ with the cells below, all RVT, and its own tie cells.
      - low
 
 Each input is tied to the level at which its gate serves as a smaller one when only some of its inputs are moved: a NAND2 with one
-input moved is an inverter, for example. A tie cell (``TIELOx1_ASAP7_75t_R`` or ``TIEHIx1_ASAP7_75t_R``) drives at most 12 inputs,
-so a cluster has three ``tielo`` and two ``tiehi`` cells. The outputs are on no net. The spare flops have ``CLK``, ``D``, ``SE`` and
+input moved is an inverter, for example. A tie cell (``TIELOx1_ASAP7_75t_R`` or ``TIEHIx1_ASAP7_75t_R``) drives at most 32 inputs,
+so a cluster has one ``tielo`` cell for its 32 low inputs and one ``tiehi`` cell for its 14 high inputs. The outputs are on no net. The spare flops have ``CLK``, ``D``, ``SE`` and
 ``SI`` tied low, so they draw no clock power and are on no scan chain. The combinational spares and the ties are dont_touch. The flops
 are not, because a dont_touch flop stops the clock tree builder.
 

@@ -51,10 +51,10 @@ $(ECO_FLOW)/cone_%.tcl: $(ECO_FLOW)/synth.v eco/%/registers.txt flow/eco_cone.py
 
 # the ECO stage on the release 1.0 layout
 $(ECO_FLOW)/eco.sha: $(BUILD)/final.def $(ECO_CONES) FORCE
-	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(ECO_CONES) $(BACKEND_TCL) flow/eco.tcl tools/tools.mk \
+	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(ECO_CONES) $(BACKEND_TCL) flow/eco.tcl flow/spares.tcl tools/tools.mk \
 		$(TECH_FILES),$(ECO_CHANGES))
 
-$(ECO_FLOW)/route.def: $(ECO_FLOW)/eco.sha
+$(ECO_FLOW)/route.def $(ECO_FLOW)/spares.csv &: $(ECO_FLOW)/eco.sha
 	FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_BASE=$(BUILD)/final.odb FLOW_ECO_BASE_SPEF=$(BUILD)/final.spef \
 		FLOW_ECO_CHANGES="$(ECO_CHANGES)" FLOW_ECO_CONES="$(ECO_CONES)" $(call layout,flow/eco.tcl,$(ECO_FLOW)/eco.log)
 	grep "^eco:" $(ECO_FLOW)/eco.log | grep -v "placed\|removed "
@@ -90,8 +90,10 @@ eco_make = $(MAKE) BUILD=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=$(
 
 .PHONY: eco-views signoff
 
+# the spare list goes with the views
 eco-views: $(ECO_FLOW)/route.def
 	$(eco_make) views
+	cp $(ECO_FLOW)/spares.csv $(ECO_FLOW)/views/ddu_spares.csv
 
 # whole sign-off of release 1.1: the start layout rebuilt and held to release 1.0, the ECO and its views,
 # the sign-off command, then the project's own checks on the ECO's layout

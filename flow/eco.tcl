@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
@@ -294,6 +295,16 @@ foreach inst $added {
     puts [format "eco: placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] {*}[lmap v [$inst getLocation] { um $v }]]
 }
 
+# spare cells in the free sites that are left, placed legally where they are made
+spare_cells_add
+set spare_cells 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { incr spare_cells }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { lappend touched [$net getName] }
+}
+
 # nets whose pins changed or moved are routed again
 set rerouted {}
 foreach name [lsort -unique $touched] {
@@ -323,6 +334,7 @@ drt::check_drc -output_file [file join $build eco_check_drc.rpt]
 set faults [count_wiring_faults]
 puts "eco: $faults wiring faults"
 save route
+spare_cells_write_list [file join $build spares.csv]
 if {[detailed_route_num_drvs] || $faults} {
     error "eco: [detailed_route_num_drvs] router violations and $faults wiring faults are left"
 }
@@ -330,6 +342,6 @@ if {[detailed_route_num_drvs] || $faults} {
 extract_parasitics -ext_model_file $rules
 report_stage eco
 changed_slack extracted
-puts [format "eco: %d cells added, %d removed, %d nets rerouted, setup SS %.1f ps (start %.1f), hold FF %.1f ps (start %.1f), %d s" \
-    [llength $added] [llength $removed] [llength $rerouted] [worst_slack SS max] $setup_before [worst_slack FF min] $hold_before \
+puts [format "eco: %d cells added and %d spare cells, %d removed, %d nets rerouted, setup SS %.1f ps (start %.1f), hold FF %.1f ps (start %.1f), %d s" \
+    [llength $added] $spare_cells [llength $removed] [llength $rerouted] [worst_slack SS max] $setup_before [worst_slack FF min] $hold_before \
     [expr {[clock seconds] - $start_time}]]

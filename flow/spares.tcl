@@ -12,7 +12,7 @@ namespace eval spares {
         inv   INVxp33_ASAP7_75t_R   4 0
     }
     variable ties {0 {tielo TIELOx1_ASAP7_75t_R} 1 {tiehi TIEHIx1_ASAP7_75t_R}}
-    variable tie_fanout 12
+    variable tie_fanout 32
 
     # grid pitch, and the reach from every point of the rows to a spare logic cell, in um
     variable pitch 20.0

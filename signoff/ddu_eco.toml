@@ -11,8 +11,8 @@ gds = "build/eco/flow/views/ddu.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_074960_", "_074961_", "_085985_", "_085986_", "_085987_", "_085988_"]
-reason = "STATUS bit 3 takes a new read-data cone, so the six gates of the old bit 3 cone are removed as dead"
+except = ["spare_*_dff_*", "_074960_", "_074961_", "_085985_", "_085986_", "_085987_", "_085988_"]
+reason = "the spare flops are new clock-tree sinks with their clocks tied off, laid down for the next change; STATUS bit 3 takes a new read-data cone, so the six gates of the old bit 3 cone are removed as dead"
 
 [[mode]]
 name = "func"
