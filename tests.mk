@@ -3,13 +3,20 @@ CI_THREADS ?= 4
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
 GATE_PROOF := $(CI_BUILD)/equivalence/gate
 PLACE_PROOF := $(CI_BUILD)/equivalence/place
+FINAL_PROOF := $(CI_BUILD)/equivalence/final
+ECO_PROOF := $(CI_BUILD)/equivalence/eco
+ECO_SELFTEST := $(CI_BUILD)/equivalence/eco_selftest
 
 # the rules below must not become the default goal
 default_goal := $(.DEFAULT_GOAL)
 
+# the ECO's folders are set in eco/eco.mk, which the Makefile reads after this file, so prerequisites that
+# name them are written with $$ and expanded again once every file is read
+.SECONDEXPANSION:
+
 include tools/tests.mk
 
-.PHONY: test equivalence ci
+.PHONY: test equivalence final-equivalence eco-equivalence eco-equivalence-selftest ci
 
 # testbench and design checks by the sign-off command
 # the last line is read as well as the exit code, so that a run which stops before its verdict fails.
@@ -23,6 +30,33 @@ test:
 equivalence: $(GATE_PROOF)/job.yaml $(PLACE_PROOF)/job.yaml
 	@$(call equivalence,$(GATE_PROOF))
 	@$(call equivalence,$(PLACE_PROOF))
+
+# final netlists without their scan outputs
+$(FINAL_PROOF)/in/final.v: $(BUILD)/final.v checks/proof_netlist.py
+	mkdir -p $(@D)
+	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --out $@
+
+$(ECO_PROOF)/in/final.v: $$(ECO_FLOW)/final.v checks/proof_netlist.py
+	mkdir -p $(@D)
+	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --out $@
+
+# the ECO's netlist with the changed register's input inverted, so that every read shows bit 3 wrong
+$(ECO_SELFTEST)/in/final.v: $$(ECO_FLOW)/final.v checks/proof_netlist.py
+	mkdir -p $(@D)
+	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --invert-data 'u_regs.u_rdata.q[3]' --out $@
+
+# equivalence of release 1.0's final netlist with the RTL
+final-equivalence: $(GATE_PROOF)/job.yaml $(FINAL_PROOF)/job.yaml
+	@$(call equivalence,$(GATE_PROOF))
+	@$(call equivalence,$(FINAL_PROOF))
+
+# equivalence of the ECO's final netlist with the changed RTL
+eco-equivalence: $(GATE_PROOF)/job.yaml $(ECO_PROOF)/job.yaml
+	@$(call equivalence,$(GATE_PROOF))
+	@$(call equivalence,$(ECO_PROOF))
+
+eco-equivalence-selftest: $(ECO_SELFTEST)/job.yaml
+	@$(call equivalence_difference,$(ECO_SELFTEST),axil_rdata[3])
 
 ci:
 	bash .ci/run
