@@ -38,6 +38,13 @@ equivalence = cd "$$(realpath $(1))" && start=$$(date +%s) && { $(EQCHECK) --con
 	grep -h Verdict run.log || tail -20 run.log; \
 	echo "eqcheck: $(notdir $(1)) exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status; }
 
+# proof that must fail with a difference at an output: $(1) folder, $(2) output
+# exit 2 is no answer and does not count, since a proof that runs out of time names no difference.
+equivalence_difference = ( $(call equivalence,$(1)) ) > $(1).log 2>&1; status=$$?; cat $(1).log; \
+	test $$status -eq 1 || { echo "selftest: $(notdir $(1)) ended with exit $$status, not 1"; exit 1; }; \
+	grep -qF 'Found difference for PO: $(2) ' $(1)/run.log || { echo "selftest: $(notdir $(1)) found no difference at $(2)"; exit 1; }; \
+	echo "selftest: $(notdir $(1)) failed on its bad input at $(2)"
+
 # clock gate: the RTL's latch model against the kit cell that synthesis reads in its place
 $(GATE_PROOF)/in/ref.v: rtl/ddu_clock_gate.sv tools/tests.mk
 	mkdir -p $(@D)
@@ -73,3 +80,39 @@ $(PLACE_PROOF)/in/place.v: $(BUILD)/place.def tools/netlist.tcl tools/tests.mk
 $(PLACE_PROOF)/job.yaml: $(PLACE_PROOF)/in/ref.v $(PLACE_PROOF)/in/synth.v $(PLACE_PROOF)/in/place.v
 	$(call eqcheck_job,$@,$(TOP),ref.v,place_scanless.v,$(PLACE_LIBERTY),clk ctl_clk,\
 		"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_R']" "hints: ['in/stages']")
+
+# final netlists: the RTL as synthesis reads it against the netlist of the finish stage without its scan outputs
+final_job_lines = "constants: {scan_en: 0}" "hints: ['in/stages']"
+
+$(FINAL_PROOF)/in/ref.v: $(BUILD)/synth.v tools/tests.mk
+	mkdir -p $(@D)
+	$(call reference,$@,$(TOP),$(PLACE_LIBERTY),$(SYNTH_RTL),--remove-port scan_out)
+
+# release 1.0 comes from the same synthesis as the placed netlist, so the placed proof's stages serve
+$(FINAL_PROOF)/job.yaml: $(FINAL_PROOF)/in/ref.v $(FINAL_PROOF)/in/final.v $(PLACE_PROOF)/in/synth.v
+	rm -rf $(@D)/in/stages
+	cp -r $(PLACE_PROOF)/in/stages $(@D)/in/
+	$(call eqcheck_job,$@,$(TOP),ref.v,final.v,$(PLACE_LIBERTY),clk ctl_clk,$(final_job_lines))
+
+$(ECO_PROOF)/in/ref.v: $$(ECO_FLOW)/synth.v tools/tests.mk
+	mkdir -p $(@D)
+	$(call reference,$@,$(TOP),$(PLACE_LIBERTY),$(ECO_SYNTH_RTL),--remove-port scan_out)
+
+$(ECO_PROOF)/in/synth.v: private GATESYN := $(GATESYN) tools/stages.tcl $(ECO_PROOF)/in/stages
+$(ECO_PROOF)/in/synth.v: private THREADS := $(CI_THREADS)
+$(ECO_PROOF)/in/synth.v: private SYNTH_RTL = $(ECO_SYNTH_RTL)
+$(ECO_PROOF)/in/synth.v: $$(ECO_FLOW)/synth.v tools/stages.tcl tools/tests.mk
+	rm -rf $(ECO_PROOF)/in/stages
+	mkdir -p $(ECO_PROOF)/in/stages
+	$(call synthesize,$@,$(PARAMETERS))
+	@cmp -s $@ $(ECO_FLOW)/synth.v || { echo "equivalence: the stages come from a netlist other than $(ECO_FLOW)/synth.v"; \
+		rm -f $@; exit 1; }
+
+$(ECO_PROOF)/job.yaml: $(ECO_PROOF)/in/ref.v $(ECO_PROOF)/in/synth.v $(ECO_PROOF)/in/final.v
+	$(call eqcheck_job,$@,$(TOP),ref.v,final.v,$(PLACE_LIBERTY),clk ctl_clk,$(final_job_lines))
+
+# the ECO's proof on a netlist that differs from the changed RTL
+$(ECO_SELFTEST)/job.yaml: $(ECO_PROOF)/job.yaml $(ECO_SELFTEST)/in/final.v
+	rm -rf $(@D)/in/stages
+	cp -r $(ECO_PROOF)/in/ref.v $(ECO_PROOF)/in/ref.v.boxes $(ECO_PROOF)/in/stages $(@D)/in/
+	$(call eqcheck_job,$@,$(TOP),ref.v,final.v,$(PLACE_LIBERTY),clk ctl_clk,$(final_job_lines))
