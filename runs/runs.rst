@@ -144,3 +144,6 @@ The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, 
 technology, the lane count figures, the outline and the flow's checks. From the first route on, WNS and hold are
 sign-off's or the flow's figures after extraction, with propagated clocks, and the DRC column counts the deck's
 faults of a class that stock blocks do not have.
+
+Equivalence of the final netlists records the proofs of release 1.0's and the ECO's final netlists against their RTL,
+which also cover the registers that the sign-off command's rtl check rests on random cycles.
