@@ -94,9 +94,12 @@ a selftest:
 Spare cells
 -----------
 
-The netlists of this run hold no spare cells. A copy of the ECO netlist with 56 clusters of spare cells added
-(1,512 cells, 112 of them scan flops, every input tied by a tie cell and every output open) passed the same job in
-26 s, with 112 more storage bits on the netlist side. The real spare netlist is not yet proven.
+The netlists above hold no spare cells. The ECO build was copied a second time once the ECO stage laid down its
+spare cells (``final.v`` sha256 ``20d6b7f7b4d2``, 71,345 cells, 1,776 of them spare in 74 clusters, 148 of those
+scan flops). Every spare input is tied by a tie cell and every spare output is open. The same job with the same
+reference and stages passed on this netlist in 22 s, with 148 more storage bits on the netlist side, and the
+selftest's inverted copy of it failed with a difference at ``axil_rdata[3]`` in 129 s. The spare cells need no
+setting of their own in the job.
 
 What stays unchecked
 --------------------
