@@ -104,5 +104,5 @@ signoff:
 		status=$$?; tail -40 build/signoff_eco.log; \
 		$(eco_make) check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
 			check-handoff-sdc-selftest || status=1; \
-		$(MAKE) check-base-selftest || status=1; \
+		$(MAKE) check-base-selftest check-spares check-spares-selftest eco-equivalence eco-equivalence-selftest || status=1; \
 		exit $$status
