@@ -443,7 +443,8 @@ ignored: every write is of a whole register.
      - ``STATUS``
      - ro
      - 0
-     - bit 0 ``READY`` (request credits issued), bit 1 ``BUSY`` (invalidation in progress), bit 2 ``EPOCH_KNOWN``
+     - bit 0 ``READY`` (request credits issued), bit 1 ``BUSY`` (invalidation in progress), bit 2 ``EPOCH_KNOWN``,
+       bit 3 ``WRITEBACK_PENDING`` (a tile held for write-back, from release 1.1; 0 in release 1.0)
    * - 0x008
      - ``TILE_BASE``
      - rw
@@ -518,6 +519,39 @@ after ``rst_n``.
 
 The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for the tile can be
 issued, and keeps only clean copies of them until the tile's epoch retires.
+
+Write-back pending
+~~~~~~~~~~~~~~~~~~
+
+``WRITEBACK_PENDING`` is added in release 1.1, and release 1.0 reads it as 0. It is 1 while any of the unit's 16 places for tiles
+waiting for write-back is held. A planes tile takes a free place in the cycle in which its lookup finds it, before its compressed
+form is read. A tile that is written back frees its place after the unit's metadata cache has taken the new state, at least four
+cycles after the metadata write's handshake at ``l2_wr`` and later while the cache fills a line. A tile with a format error frees
+its place when its expansion ends, before the requests that waited for it return. ``rst_n`` frees every place and ``ctl_rst_n``
+none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``WRITEBACK_PENDING``
+   * - tiles expanded and waiting for their epoch
+     - 1
+   * - the last waiting tile's metadata write completed
+     - 1 for at least four more cycles. ``WRITEBACKS`` counts the tile one cycle after the handshake, so it can count a tile
+       before the bit clears.
+   * - a planes tile expanded while all 16 places are held
+     - unchanged, because the tile takes no place. It is returned, stays planes in memory and is never written back.
+   * - ``INVALIDATE`` with tiles waiting for their epoch
+     - 1, with ``BUSY``
+   * - ``INVALIDATE`` once the waiting write-backs are done
+     - 0 no later than ``BUSY``, because the invalidation ends only when no place is held. A planes tile among the requests
+       held by ``BUSY`` takes a place once ``BUSY`` clears.
+   * - after ``rst_n``
+     - 0
+
+While ``BUSY`` is 1, the bit tells a unit that waits for the backend's epoch notifications (1) from one that waits for the L2 or
+for its own invalidation (0).
 
 Reset
 -----
