@@ -206,6 +206,19 @@ metadata cache. The metadata write is the commit point, because the compressed f
 the slot unpinned only after the metadata write's handshake at ``l2_wr``, and no metadata line is read while a write to it is pending
 in the unit.
 
+Release 1.1 adds bit 3 of ``STATUS``, ``WRITEBACK_PENDING``, which is the tracker's empty flag inverted, the same flag that the
+invalidation's quiet condition uses. An entry is open from the lookup edge that reserves it (edge 2 for a planes tile with its
+metadata cached) until its release. For a written-back tile the release follows the cache update, which reads the cache entry,
+compares its tag and writes it, so the entry is freed at least four cycles after the metadata write's handshake. The update waits
+for a line fill in progress (16 SRAM writes) and gives way to stamp reads, so the release can come over 16 cycles later.
+``WRITEBACKS`` counts one cycle after the handshake, through the counters' register, and therefore leads the bit. A tile with a
+format error frees its entry at its last quad write. A planes tile reserved while the tracker is full opens no entry, so it never
+sets the bit. Because the invalidation waits for an empty tracker before its sweep, the bit is 0 by the time ``BUSY`` clears.
+
+The bit enters the read value register of ``ddu_ctl_regs`` on ``clk``, through the ``STATUS`` term of the read multiplexer. Bit 3
+of that multiplexer is shared by all 13 register addresses, and the other addresses keep their own bit 3. Release 1.1's sources are
+release 1.0's with the change applied as a patch, and its layout is changed by ECO from release 1.0's.
+
 The following rules keep the order. Each was needed by the protocol models, described with them, or by the plan review.
 
 .. list-table::
