@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the plan
-and the requirements followed. Each fault found is listed with its failing case, its severity, the fix taken into the specification,
-and the test or run that covers it. Tests are runs of the top-level testbench, listed with the testbench, and every test named
-here passes on the frozen RTL.
+The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the
+plan and the requirements followed, and release 1.1's change was reviewed after release 1.0. Each fault found is listed with its
+failing case, its severity, the fix taken into the specification, and the test or run that covers it. Tests are runs of the
+top-level testbench, listed with the testbench, and every test that the first two reviews name passes on the frozen RTL.
 
 First review
 ------------
@@ -135,3 +135,60 @@ Second review
      - The AXI4-Lite ready outputs are 0 while either reset is active; an access accepted before ``rst_n`` fell is answered with
        SLVERR and no effect.
      - test ``r6_axi_in_reset``
+
+Release 1.1 review
+------------------
+
+The release 1.1 part of the plan, bit 3 of ``STATUS`` added to the signed-off layout by ECO with spare cells, was reviewed once
+against the requirements, the plan and the repository at release 1.0. Its tests run on the release 1.1 sources and are listed in
+the release 1.1 change notes (Tests). The runs named for E2 to E5 are checks of the release 1.1 sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``STATUS`` bit 3 cleared later than its definition said. The tracker frees an entry only after the metadata cache's update,
+       at least four cycles after the metadata write's handshake and over 16 while the cache fills a line, and ``WRITEBACKS``
+       counts one cycle after the handshake, so a test that read ``WRITEBACKS`` and then ``STATUS`` saw bit 3 still set.
+     - serious
+     - The bit is defined by the entry's release, the same flag that the invalidation's quiet condition uses, and the interface
+       manual states that ``WRITEBACKS`` can lead it.
+     - tests ``e1_pending_invalidate`` (epoch withheld with entries open: bit 3 set with ``BUSY``; epoch sent: bit 3 clear no
+       later than ``BUSY``) and ``e1_pending_full`` (a tile expanded while the tracker is full does not set it)
+   * - E2
+     - The change script could not find its objects. In the flat netlist only registers keep their RTL names. The tracker's empty
+       net is merged away, and bit 3 of the read multiplexer is one net shared by all 13 addresses, whose ``STATUS`` term synthesis
+       removed as a constant 0. ORing the bit into the input of ``u_regs.u_rdata.q[3]`` would have set bit 3 of every register
+       read.
+     - serious
+     - The patched RTL is synthesized and the fan-in cone of ``u_regs.u_rdata.q[3]`` is copied, anchored on register names, then
+       dead gates are swept.
+     - the sign-off's equiv and rtl checks on the ECO netlist, and test ``e2_pending_every_register`` (bit 3 of every register
+       while entries are open)
+   * - E3
+     - The frozen clock tree check fails on the spare flops, because each spare flop's clock pin counts as an added sink.
+     - serious
+     - ``[frozen] except`` names the spare flops and the old cone's dead gates, each with its reason, and nothing else.
+     - the frozen check of the release 1.1 sign-off run, which passes with the except list
+   * - E4
+     - Allow entries for the spare cells would fail the structure check. ``constant_output`` is a top-level output driven by a
+       constant, and an ``[[allow]]`` name that matches no finding fails the check.
+     - serious
+     - No ``[[allow]]`` entry for spare cells.
+     - the structure check on the ECO netlist, which passes with no allow entry for spare cells
+   * - E5
+     - The ECO overwrote release 1.0's sources and record. With the change in ``rtl/`` and ``signoff/ddu.toml``, ``make`` would no
+       longer rebuild the starting database, and a recorded run named ``ddu`` would replace release 1.0's figures.
+     - serious
+     - ``rtl/``, ``flow/`` and ``signoff/ddu.toml`` stay at release 1.0. The change is a patch under ``eco/`` with its own sign-off
+       configuration, ``signoff/ddu_eco.toml``, which records under its own name.
+     - ``make`` rebuilds release 1.0 with its recorded figures, and the ECO run records under ``ddu_eco``
+
+The review's minor remarks concern the layout change (the new read path's full ``clk`` period of 1.0 ns, a spare cell grid of
+about 65 clusters with distances measured along x plus y, and the router's moves near changed nets) and have no test here.
