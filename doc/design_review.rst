@@ -141,7 +141,7 @@ Release 1.1 review
 
 The release 1.1 part of the plan, bit 3 of ``STATUS`` added to the signed-off layout by ECO with spare cells, was reviewed once
 against the requirements, the plan and the repository at release 1.0. Its tests run on the release 1.1 sources and are listed in
-the release 1.1 change notes (Tests). The runs named for E2 to E5 are checks of the release 1.1 sign-off run.
+Release 1.1 change: WRITEBACK_PENDING (Tests). The runs named for E2 to E5 are checks of the release 1.1 sign-off run.
 
 .. list-table::
    :header-rows: 1
