@@ -36,11 +36,21 @@ $(BUILD)/final.sha: $(BUILD)/route.def FORCE
 	@$(call stamp,$(BUILD)/route.def $(FUNC_SDC) $(BACKEND_TCL) flow/finish.tcl flow/south_pins.txt tools/tools.mk \
 		$(TECH_FILES))
 
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_physical.v $(BUILD)/final.spef $(VIEWS)/ddu.lef &: $(BUILD)/final.sha
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_physical.v $(VIEWS)/ddu.lef &: $(BUILD)/final.sha
 	$(call layout,flow/finish.tcl,$(BUILD)/final.log)
 	grep -E "^(final|finish):" $(BUILD)/final.log
 
 final: $(BUILD)/final.def
+
+# parasitics of the final layout, extracted by OpenROAD as the sign-off command extracts them
+$(BUILD)/parasitics.sha: $(BUILD)/final.def FORCE
+	@$(call stamp,$(BUILD)/final.def flow/parasitics.tcl flow/setup.tcl $(TECH)/asap7_tech_7m.lef $(TECH)/setRC.tcl \
+		$(TECH)/rcx_patterns_7m.rules)
+
+$(BUILD)/final.spef: $(BUILD)/parasitics.sha
+	openroad -threads 1 -no_init -no_splash -exit flow/parasitics.tcl > $(BUILD)/parasitics.log 2>&1 \
+		|| { tail -20 $(BUILD)/parasitics.log; exit 1; }
+	grep "^parasitics:" $(BUILD)/parasitics.log
 
 # GDS with the cells' layouts, held to seven layers
 $(BUILD)/gds.sha: $(BUILD)/final.def FORCE
@@ -57,7 +67,7 @@ $(VIEWS)/ddu.gds: $(BUILD)/gds.sha
 gds: $(VIEWS)/ddu.gds
 
 # timing views, one session a corner
-$(BUILD)/views.sha: $(BUILD)/final.def FORCE
+$(BUILD)/views.sha: $(BUILD)/final.def $(BUILD)/final.spef FORCE
 	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(FUNC_SDC) $(BACKEND_TCL) flow/views.tcl tools/tools.mk \
 		$(TECH_FILES))
 

@@ -55,10 +55,9 @@ if {$found ne $south} {
 }
 puts "finish: [llength $found] south pins of [file tail $lef] in the order of [file tail $::env(FLOW_SOUTH_PINS)]"
 
-# parasitics
-# the kit has one set of extraction rules, so one SPEF serves every corner
-extract_parasitics -ext_model_file [file join $tech rcx_patterns_7m.rules]
-write_spef [file join $build final.spef]
-read_spef [file join $build final.spef]
+# wires for the stage report only
+# flow/parasitics.tcl writes the SPEF from final.def with sign-off's extraction. This one reads about 8% more
+# capacitance, which put the worst setup slack 6.9 ps below sign-off's.
+extract_parasitics -for_timing -ext_model_file [file join $tech rcx_patterns_7m.rules]
 
 report_stage final

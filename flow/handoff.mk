@@ -48,7 +48,7 @@ endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
 
 # power of each instance at the power corner and mode of the sign-off configuration
-$(BUILD)/ir_power.sha: $(BUILD)/final.def FORCE
+$(BUILD)/ir_power.sha: $(BUILD)/final.def $(BUILD)/final.spef FORCE
 	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(FUNC_SDC) flow/ir_power.tcl $(BACKEND_TCL) \
 		$(TECH)/asap7_tech_7m.lef)
 
