@@ -1,6 +1,7 @@
 HANDOFF_CORNER := SS
 HANDOFF_THREADS ?= 4
 SIGNOFF_RUN ?= build/signoff/ddu
+SIGNOFF_CONFIG ?= signoff/ddu.toml
 
 # one SDC for each mode and corner, the slow one without the corner in its name
 handoff_sdc = $(VIEWS)/ddu_$(1)$(if $(filter $(HANDOFF_CORNER),$(2)),,_$(2)).sdc
@@ -21,14 +22,14 @@ HANDOFF_VIEWS := $(HANDOFF_SDC) $(VIEWS)/ddu_ir.rpt
 .PHONY: handoff check-handoff-sdc check-handoff-sdc-selftest
 
 # stand-alone SDC
-# the reference registers are picked on the parasitics and Liberty that the sign-off timing reads, which
-# the flow's own SPEF does not match within 1 ps, so the sign-off command's extraction is run alone first
+# the reference registers are picked on the parasitics and Liberty that the sign-off timing reads, so the
+# sign-off command's extraction, which also writes its copies of the sequential cells' Liberty, is run alone first
 $(BUILD)/extract.sha: $(BUILD)/final.def FORCE
-	@$(call stamp,$(BUILD)/final.def signoff/ddu.toml signoff/ddu.limits.toml $(TECH)/rcx_patterns_7m.rules)
+	@$(call stamp,$(BUILD)/final.def $(SIGNOFF_CONFIG) signoff/ddu.limits.toml $(TECH)/rcx_patterns_7m.rules)
 
 $(foreach corner,$(CORNERS),$(call handoff_spef,$(corner)) $(foreach vt,RVT LVT SLVT,$(call handoff_seq,$(vt),$(corner)))) &: \
 		$(BUILD)/extract.sha
-	signoff run signoff/ddu.toml --only parasitics --out $(HANDOFF_EXTRACT) -j $(THREADS) > $(BUILD)/extract.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(HANDOFF_EXTRACT) -j $(THREADS) > $(BUILD)/extract.log 2>&1 \
 		|| { tail -20 $(BUILD)/extract.log; exit 1; }
 
 define handoff_sdc_rules
@@ -47,24 +48,31 @@ $(call handoff_sdc,$(1),$(2)): $(BUILD)/handoff_$(1)_$(2).sha
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
 
-# power of each instance at the power corner and mode of the sign-off configuration
-$(BUILD)/ir_power.sha: $(BUILD)/final.def $(BUILD)/final.spef FORCE
-	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(FUNC_SDC) flow/ir_power.tcl $(BACKEND_TCL) \
-		$(TECH)/asap7_tech_7m.lef)
+# power of each instance on the workload, from the sign-off command's power check alone
+# the run takes about 11 minutes on 3 threads. Joined with the extraction above, one run took 14.5 minutes
+# against 16 for the two, and held the SDC back until the workload had been simulated.
+HANDOFF_POWER_RUN := $(BUILD)/signoff_power
+HANDOFF_POWER := $(HANDOFF_POWER_RUN)/power/instances.tsv $(HANDOFF_POWER_RUN)/report.json
+SIGNOFF_POWER_INPUTS ?= signoff/ddu.limits.toml design.json $(BUILD)/synth.v $(wildcard constraints/*.sdc) $(RTL) \
+	$(wildcard sim/*.sv tb/*.sv) $(TECH)/asap7_tech_7m.lef $(TECH)/rcx_patterns_7m.rules
 
-$(BUILD)/ir_power.rpt: $(BUILD)/ir_power.sha
-	openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/ir_power.tcl > $(BUILD)/ir_power.log 2>&1 \
-		|| { tail -20 $(BUILD)/ir_power.log; exit 1; }
-	grep "^ir:" $(BUILD)/ir_power.log
+$(BUILD)/signoff_power.sha: $(BUILD)/final.def FORCE
+	@$(call stamp,$(BUILD)/final.def $(SIGNOFF_CONFIG) $(SIGNOFF_POWER_INPUTS))
+
+$(HANDOFF_POWER) &: $(BUILD)/signoff_power.sha
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(HANDOFF_POWER_RUN) -j $(THREADS) > $(BUILD)/signoff_power.log 2>&1 \
+		|| { tail -20 $(BUILD)/signoff_power.log; exit 1; }
+	grep -E "^(PASS|figures:)" $(BUILD)/signoff_power.log
 
 # static IR drop on both rails
-$(BUILD)/ir.sha: $(BUILD)/ir_power.rpt FORCE
-	@$(call stamp,$(BUILD)/final.def $(BUILD)/ir_power.rpt signoff/ddu.toml signoff/ddu.limits.toml flow/ir_report.tcl \
+$(BUILD)/ir.sha: $(BUILD)/final.def $(HANDOFF_POWER) FORCE
+	@$(call stamp,$(BUILD)/final.def $(HANDOFF_POWER) $(SIGNOFF_CONFIG) signoff/ddu.limits.toml flow/ir_report.tcl \
 		flow/setup.tcl tools/hooks.tcl $(TECH)/asap7_tech_7m.lef $(TECH)/setRC.tcl)
 
 $(VIEWS)/ddu_ir.rpt: $(BUILD)/ir.sha
 	mkdir -p $(VIEWS)
-	openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/ir_report.tcl > $(BUILD)/ir.log 2>&1 \
+	FLOW_SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) FLOW_SIGNOFF_POWER=$(HANDOFF_POWER_RUN) \
+		openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/ir_report.tcl > $(BUILD)/ir.log 2>&1 \
 		|| { tail -20 $(BUILD)/ir.log; exit 1; }
 	grep "^ir:" $(BUILD)/ir.log
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # no Liberty in this session
 # the solver adds a power given by set_pdnsim_inst_power to the one the timer finds, so the timer
-# must find none, or each SRAM would count its Liberty power and the specification's
+# must find none, or each instance would count twice
 read_views
 read_def [file join $build final.def]
 set block [ord::get_db_block]
@@ -27,21 +27,28 @@ set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-# cell power from the power report
-set source [open [file join $build ir_power.rpt] r]
-set report [read $source]
+# power of each instance on the workload, from the power check of a sign-off run
+package require json
+set run $::env(FLOW_SIGNOFF_POWER)
+set source [open [file join $run report.json] r]
+set report [json::json2dict [read $source]]
 close $source
-set number {[-+0-9.e]+}
+if {![dict exists $report checks power figures power_mw value]} {
+    error "ir: [file join $run report.json] holds no power check"
+}
+set signoff_power [expr {[dict get $report checks power figures power_mw value] / 1000.0}]
+set workload ""
+foreach item [dict get $report checks power items] {
+    if {[dict get $item name] eq "total"} { set workload [dict get $item text] }
+}
+set source [open [file join $run power instances.tsv] r]
+gets $source
 set powers {}
-foreach line [split $report \n] {
-    if {[regexp "^\\s*$number\\s+$number\\s+$number\\s+($number)\\s+(\\S+)\$" $line -> total name]} {
-        dict set powers $name $total
-    }
+while {[gets $source line] >= 0} {
+    lassign [split $line \t] name - - - - total
+    dict set powers $name $total
 }
-if {![regexp "\\nMacro\\s+$number\\s+$number\\s+$number\\s+($number)" $report -> liberty_sram_power]
-    || ![regexp "\\nTotal\\s+$number\\s+$number\\s+$number\\s+($number)" $report -> reported_power]} {
-    error "ir: [file join $build ir_power.rpt] has no design power"
-}
+close $source
 
 # SRAM power of the specification, from the limits that the sign-off configuration includes
 set configuration [open $::env(FLOW_SIGNOFF_CONFIG) r]
@@ -57,23 +64,34 @@ foreach {- master milliwatts} [regexp -all -inline -line {^\s*macro_mw\.(\w+)\s*
 }
 close $limits
 
+# the SRAMs take their Liberty power on the workload and the specification's on top, as in sign-off
 set cell_power 0.0
+set liberty_sram_power 0.0
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
+    set plain_name [string map {\\ {}} $name]
+    if {![dict exists $powers $plain_name]} { error "ir: [file join $run power instances.tsv] has no power for $plain_name" }
+    set power [dict get $powers $plain_name]
     if {[$master isBlock]} {
         if {![dict exists $sram_power [$master getName]]} { error "ir: $limits_file gives no power for [$master getName]" }
-        set_pdnsim_inst_power -inst $name -power [dict get $sram_power [$master getName]]
+        set_pdnsim_inst_power -inst $name -power [expr {$power + [dict get $sram_power [$master getName]]}]
+        set liberty_sram_power [expr {$liberty_sram_power + $power}]
         dict lappend srams [$master getName] $name
-    } elseif {[dict exists $powers $name] && [dict get $powers $name] > 0} {
-        set_pdnsim_inst_power -inst $name -power [dict get $powers $name]
-        set cell_power [expr {$cell_power + [dict get $powers $name]}]
+    } elseif {$power > 0} {
+        set_pdnsim_inst_power -inst $name -power $power
+        set cell_power [expr {$cell_power + $power}]
     }
 }
 set sram_total 0.0
 dict for {master names} $srams {
     set sram_total [expr {$sram_total + [llength $names] * [dict get $sram_power $master]}]
+}
+set total_power [expr {$cell_power + $liberty_sram_power + $sram_total}]
+if {abs($total_power - $signoff_power) > 0.001 * $signoff_power} {
+    error [format "ir: the instances' power adds up to %.3f mW where the sign-off run gives %.3f mW" \
+        [expr {1000 * $total_power}] [expr {1000 * $signoff_power}]]
 }
 
 # feed points of the sign-off configuration, each a square as wide as the M7 strap under it
@@ -148,15 +166,12 @@ dict for {net_name result} $results {
     puts $rpt [drop_row "$net_name SRAM" [lindex $result 1]]
 }
 puts $rpt ""
-puts $rpt "Power"
-puts $rpt [format "  cells  %6.2f mW  report_power at TT in mode func, with final.spef and the timer's default activity" \
-    [expr {1000 * $cell_power}]]
-puts $rpt [format "  SRAMs  %6.2f mW  %s, \[power\] macro_mw of %s" [expr {1000 * $sram_total}] \
-    [join [lmap {master names} $srams { format "%d %s at %.1f mW" [llength $names] $master [expr {1000 * [dict get $sram_power $master]}] }] {, }] \
-    $limits_file]
-puts $rpt [format "  total  %6.2f mW" [expr {1000 * ($cell_power + $sram_total)}]]
-puts $rpt [format "The SRAMs' Liberty power (%.2f mW at TT) is left out. With it report_power gives %.2f mW." \
-    [expr {1000 * $liberty_sram_power}] [expr {1000 * $reported_power}]]
+puts $rpt "Power, from the power check of the sign-off run in $run"
+puts $rpt [format "  cells  %6.2f mW  each instance on the workload, power/instances.tsv" [expr {1000 * $cell_power}]]
+puts $rpt [format "  SRAMs  %6.2f mW  Liberty power on the workload %.2f mW, and \[power\] macro_mw of %s %.2f mW" \
+    [expr {1000 * ($liberty_sram_power + $sram_total)}] [expr {1000 * $liberty_sram_power}] $limits_file [expr {1000 * $sram_total}]]
+puts $rpt "                    ([join [lmap {master names} $srams { format "%d %s at %.1f mW" [llength $names] $master [expr {1000 * [dict get $sram_power $master]}] }] {, }])"
+puts $rpt [format "  total  %6.2f mW  sign-off: %s" [expr {1000 * $total_power}] $workload]
 puts $rpt ""
 puts $rpt "Feed points, from \[power\] of $::env(FLOW_SIGNOFF_CONFIG), held at the supply"
 dict for {net_name result} $results {
@@ -166,14 +181,13 @@ dict for {net_name result} $results {
 }
 puts $rpt ""
 puts $rpt "Difference from the sign-off IR check"
-puts $rpt "  The sign-off check runs the same solver with the same feed points and resistances. Its cell power comes"
-puts $rpt "  from the simulated workload, its SRAM power is their Liberty power on that workload plus macro_mw, and"
-puts $rpt "  its wires come from its own extraction."
+puts $rpt "  The sign-off check runs the same solver on the same power, feed points and resistances. It turns the feed"
+puts $rpt "  points into pins of each net, where this report hands the solver the same squares as a source file."
 close $rpt
 
 dict for {net_name result} $results {
     lassign [lindex $result 0] drop inst pin layer_name x y
     puts [format "ir: %s worst drop %.2f mV (%.2f%% of %.2f V) at %s/%s (%.3f, %.3f) %s, %.2f mW in all" $net_name \
         [expr {1000 * $drop}] [expr {100 * $drop / $supply}] $supply $inst $pin $x $y $layer_name \
-        [expr {1000 * ($cell_power + $sram_total)}]]
+        [expr {1000 * $total_power}]]
 }
