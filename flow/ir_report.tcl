@@ -72,7 +72,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     set plain_name [string map {\\ {}} $name]
-    if {![dict exists $powers $plain_name]} { error "ir: [file join $run power instances.tsv] has no power for $plain_name" }
+    if {![dict exists $powers $plain_name]} {
+        error "ir: [file join $run power instances.tsv] has no power for $plain_name"
+    }
     set power [dict get $powers $plain_name]
     if {[$master isBlock]} {
         if {![dict exists $sram_power [$master getName]]} { error "ir: $limits_file gives no power for [$master getName]" }
@@ -170,7 +172,10 @@ puts $rpt "Power, from the power check of the sign-off run in $run"
 puts $rpt [format "  cells  %6.2f mW  each instance on the workload, power/instances.tsv" [expr {1000 * $cell_power}]]
 puts $rpt [format "  SRAMs  %6.2f mW  Liberty power on the workload %.2f mW, and \[power\] macro_mw of %s %.2f mW" \
     [expr {1000 * ($liberty_sram_power + $sram_total)}] [expr {1000 * $liberty_sram_power}] $limits_file [expr {1000 * $sram_total}]]
-puts $rpt "                    ([join [lmap {master names} $srams { format "%d %s at %.1f mW" [llength $names] $master [expr {1000 * [dict get $sram_power $master]}] }] {, }])"
+set counts [lmap {master names} $srams {
+    format "%d %s at %.1f mW" [llength $names] $master [expr {1000 * [dict get $sram_power $master]}]
+}]
+puts $rpt "                    ([join $counts {, }])"
 puts $rpt [format "  total  %6.2f mW  sign-off: %s" [expr {1000 * $total_power}] $workload]
 puts $rpt ""
 puts $rpt "Feed points, from \[power\] of $::env(FLOW_SIGNOFF_CONFIG), held at the supply"
