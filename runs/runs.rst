@@ -141,6 +141,7 @@ and fill aside. Overflow and DRC wait for routing.
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
-technology, the lane count figures, the outline and the flow's checks. From the first route on, WNS and hold are
+technology, the lane count figures, the outline and the flow's checks. The record Flow SPEF against sign-off's
+extraction compares the flow's parasitics with sign-off's on the release layout. From the first route on, WNS and hold are
 sign-off's or the flow's figures after extraction, with propagated clocks, and the DRC column counts the deck's
 faults of a class that stock blocks do not have.
