@@ -335,7 +335,7 @@ given in Surfbird-DDU, section Building and testing.
    * - parasitics
      - ``ddu.spef``
      - ``make build/flow/views/ddu.spef``
-     - not checked (sign-off extracts and checks parasitics of its making)
+     - not checked by the flow. On the release layout it equals sign-off's extraction except for its date line
    * - constraints for each mode and corner
      - ``ddu_func.sdc`` and ``ddu_shift.sdc`` for SS, ``ddu_func_TT.sdc``, ``ddu_func_FF.sdc``, ``ddu_shift_TT.sdc``,
        ``ddu_shift_FF.sdc``
@@ -345,7 +345,7 @@ given in Surfbird-DDU, section Building and testing.
    * - static IR drop for each rail
      - ``ddu_ir.rpt``
      - ``make build/flow/views/ddu_ir.rpt``
-     - not checked against a limit; the report says how its figures differ from sign-off's
+     - not checked against a limit. The report says how it differs from sign-off's IR check
    * - seven-layer technology
      - ``tech7.tcl``, a copy of ``flow/tech7.tcl``, which writes ``build/tech/``
      - ``make tech``
@@ -361,10 +361,16 @@ layout.
 The abstract gives the pins, the M7 straps as ``VDD`` and ``VSS`` pins and obstructions on M1 to M7. The pin order file
 beside it is the copy of ``flow/south_pins.txt`` that the abstract was checked against.
 
-Each timing model is written in a session for its corner, from the functional constraints and the flow's
-parasitics. The constraints' port drivers are left out, because the model would otherwise count the clock port's
-driver into every arc. There is no timing model of shift mode. One SPEF serves all corners, since the kit has one set
-of extraction rules.
+The SPEF is extracted from the final DEF by ``flow/parasitics.tcl`` in OpenROAD, with the seven-layer extraction
+rules and the kit's via resistances, as sign-off extracts it. One SPEF serves all corners, since the kit has one set
+of extraction rules. On the release layout the file equals sign-off's but for its date line, and times to sign-off's
+worst setup slack of +33.5 ps at SS. The view handed off with release 1.0 came from the layout tool's own extraction,
+which read 7.9% more wire capacitance and put the worst setup slack at +26.6 ps. The record Flow SPEF against sign-off's
+extraction gives the figures.
+
+Each timing model is written in a session for its corner, from the functional constraints and that SPEF. The
+constraints' port drivers are left out, because the model would otherwise count the clock port's driver into every
+arc. There is no timing model of shift mode.
 
 The constraints in ``constraints/`` use procedures of the sign-off installation to find the register nearest the mean
 clock arrival, from which the port budgets count. The hand-off SDC is generated from them by ``flow/handoff_sdc.tcl`` as
@@ -375,11 +381,38 @@ slack within 1 ps. In the kit's own Liberty of the sequential cells, the clock g
 condition, and the timer then drops that arc in shift mode, which leaves shift-mode paths through the 334 clock gates
 untimed: the chip's timing must read the clock gates with that arc unconditional, as sign-off does.
 
-``flow/ir_power.tcl`` and ``flow/ir_report.tcl`` write the drop of each rail with its place and the feed points, with
-the SRAMs at the specification's 2.5 mW and 1.5 mW and the cells at the timer's default activity at TT. Sign-off takes
-the cells' power from the testbench's ``workload`` test and adds the SRAMs' Liberty power, and its own extraction. On
-the closing run's layout the report reads 1.66% on ``VDD`` and 1.67% on ``VSS``, against sign-off's 2.11% and 1.71%, and
-it says how the two differ.
+``flow/ir_report.tcl`` writes the drop of each rail with its place and the feed points. It takes the power of each
+instance from the sign-off command's power check, run alone by ``make`` into ``build/flow/signoff_power``, which
+simulates the testbench's ``workload`` test on the final netlist at TT. Each SRAM gets its Liberty power on that
+workload with the specification's 2.5 mW or 1.5 mW on top, as in sign-off. The power run takes about 11 minutes and
+the drop analysis about 4. The configuration is ``SIGNOFF_CONFIG`` of ``flow/handoff.mk``, ``signoff/ddu.toml`` by
+default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - sign-off
+     - ``ddu_ir.rpt``
+     - ``ddu_ir.rpt`` of release 1.0
+   * - ``VDD``
+     - 14.745 mV (2.106%)
+     - 14.824 mV (2.118%)
+     - 11.59 mV (1.66%)
+   * - ``VSS``
+     - 11.935 mV (1.705%)
+     - 11.980 mV (1.711%)
+     - 11.72 mV (1.67%)
+   * - power
+     - 58.01 mW
+     - 58.01 mW
+     - 64.19 mW
+
+The figures are from the closing run's layout, with the view built by ``make views`` with the flow of commit
+``1fb96c7``. Both find the worst point of ``VDD`` at staging bank 0 and that of ``VSS`` at staging bank 3. The view
+reads up to 0.012 percentage point above sign-off, since it hands the solver the feed points as a source file where
+sign-off makes them pins of each net. The view of release 1.0 took the cells at the timer's default activity and the
+SRAMs at the specification's power alone, and read 0.45 percentage point below sign-off on ``VDD``.
 
 ``flow/tech7.tcl`` derives the seven-layer technology from the installed ASAP7 kit. It takes M8, M9 and their vias
 (V7, V8, V9, with Pad) out of the technology LEF, the track set-up, the layer resistances and the extraction rules,
