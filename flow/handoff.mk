@@ -49,8 +49,8 @@ endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
 
 # power of each instance on the workload, from the sign-off command's power check alone
-# the run takes about 11 minutes on 3 threads. Joined with the extraction above, one run took 14.5 minutes
-# against 16 for the two, and held the SDC back until the workload had been simulated.
+# the run takes about 11 minutes. Joined with the extraction above, one run took 14.5 minutes against 16 for
+# the two, and held the SDC back until the workload had been simulated.
 HANDOFF_POWER_RUN := $(BUILD)/signoff_power
 HANDOFF_POWER := $(HANDOFF_POWER_RUN)/power/instances.tsv $(HANDOFF_POWER_RUN)/report.json
 SIGNOFF_POWER_INPUTS ?= signoff/ddu.limits.toml design.json $(BUILD)/synth.v $(wildcard constraints/*.sdc) $(RTL) \
