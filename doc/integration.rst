@@ -410,9 +410,10 @@ default.
 
 The figures are from the closing run's layout, with the view built by ``make views`` with the flow of commit
 ``1fb96c7``. Both find the worst point of ``VDD`` at staging bank 0 and that of ``VSS`` at staging bank 3. The view
-reads up to 0.012 percentage point above sign-off, since it hands the solver the feed points as a source file where
-sign-off makes them pins of each net. The view of release 1.0 took the cells at the timer's default activity and the
-SRAMs at the specification's power alone, and read 0.45 percentage point below sign-off on ``VDD``.
+reads up to 0.012 percentage point above sign-off. The one difference left between the two analyses is that the view
+hands the solver the feed points as a source file, where sign-off makes them pins of each net. The view of release 1.0
+took the cells at the timer's default activity and the SRAMs at the specification's power alone, and read 0.45
+percentage point below sign-off on ``VDD``.
 
 ``flow/tech7.tcl`` derives the seven-layer technology from the installed ASAP7 kit. It takes M8, M9 and their vias
 (V7, V8, V9, with Pad) out of the technology LEF, the track set-up, the layer resistances and the extraction rules,
