@@ -126,3 +126,42 @@ with ``CI_THREADS=4``. Its run on the sources of commit ``bf6905c`` ended with 0
 
 With bad input 4 all 12 other registers and the three unmapped addresses read bit 3 set. The four tests also pass in the four-state
 simulator.
+Figures
+-------
+
+``make eco-test CI_THREADS=4`` (checks lock, design, bench, coverage and mutants of ``signoff/ddu_eco.toml``) on commit
+``e24eee0`` ended in SIGNOFF PARTIAL with every check that it runs passed, except lock, which was not applicable because the run
+found no lock file to compare. Its lines::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 125 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  mutants      2 of 2 items passed, 433 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - bar
+   * - mutants caught, all modules
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants caught, control logic
+     - 19 of 20 (95%)
+     - 70%
+   * - lines covered
+     - 856 of 858 (99.8%)
+     - 90%
+   * - branches covered
+     - 359 of 363 (98.9%)
+     - 90%
+   * - ``bench_staging_bytes_per_cycle``
+     - 61.07
+     - 57.6
+   * - ``bench_staged_read_latency_cycles``
+     - 5
+     - 6
+
+The three survivors are release 1.0's (Surfbird-DDU testbench, Survivors). No mutant of the default draw fell on the
+changed lines, so faults of bit 3 itself are shown only by the bad inputs above.
