@@ -86,7 +86,9 @@ ECO_RUN := build/signoff/ddu_eco
 ECO_CHECKS := build/eco/checks
 eco_make = $(MAKE) BUILD=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=$(ECO_RUN) -o $(ECO_FLOW)/route.def \
 	CHECKS_BUILD=$(ECO_CHECKS) CHECK_PLACED_DEF=$(ECO_FLOW)/final.def CHECK_PLACED_DB=$(ECO_FLOW)/final.odb \
-	CHECK_SYNTH_NETLIST=$(ECO_FLOW)/final.v CHECK_RTL="$(wildcard $(ECO_SRC)/rtl/*.sv)"
+	CHECK_SYNTH_NETLIST=$(ECO_FLOW)/final.v CHECK_RTL="$(wildcard $(ECO_SRC)/rtl/*.sv)" \
+	SIGNOFF_POWER_INPUTS="signoff/ddu.limits.toml eco/design.json $(ECO_FLOW)/synth.v $(wildcard constraints/*.sdc) \
+		$(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*.sv sim/*.sv) $(TECH)/asap7_tech_7m.lef $(TECH)/rcx_patterns_7m.rules"
 
 .PHONY: eco-views signoff
 
@@ -95,14 +97,24 @@ eco-views: $(ECO_FLOW)/route.def
 	$(eco_make) views
 	cp $(ECO_FLOW)/spares.csv $(ECO_FLOW)/views/ddu_spares.csv
 
+# the project's own checks on the ECO's layout
+ECO_LAYOUT_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
+	check-handoff-sdc-selftest
+ECO_OWN_CHECKS := check-base-selftest check-spares check-spares-selftest eco-equivalence eco-equivalence-selftest
+
+.PHONY: eco-checks eco-test-selftest
+
+eco-checks:
+	status=0; $(eco_make) -k $(ECO_LAYOUT_CHECKS) || status=1; $(MAKE) -k $(ECO_OWN_CHECKS) || status=1; exit $$status
+
+# the bit 3 tests shown failing on release 1.0's RTL and on wrong versions of the change
+eco-test-selftest:
+	SELFTEST_OUT=$(ECO_BUILD)/selftest CI_THREADS=$(CI_THREADS) sh eco/writeback_pending/selftest.sh
+
 # whole sign-off of release 1.1: the start layout rebuilt and held to release 1.0, the ECO and its views,
-# the sign-off command, then the project's own checks on the ECO's layout
+# the sign-off command, then the project's own checks
 signoff:
 	$(MAKE) $(BUILD)/final.def $(ECO_FLOW)/synth.v
 	$(MAKE) -j 2 check-base eco-views
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_RUN) -j $(THREADS) > build/signoff_eco.log 2>&1; \
-		status=$$?; tail -40 build/signoff_eco.log; \
-		$(eco_make) check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
-			check-handoff-sdc-selftest || status=1; \
-		$(MAKE) check-base-selftest check-spares check-spares-selftest eco-equivalence eco-equivalence-selftest || status=1; \
-		exit $$status
+		status=$$?; tail -40 build/signoff_eco.log; $(MAKE) eco-checks || status=1; exit $$status
