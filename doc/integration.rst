@@ -221,6 +221,10 @@ Three rules bind the chip and its software:
 - The backend sends its latest retired epoch again after each end of ``rst_n``, since the unit keeps no epoch across
   the reset.
 
+From release 1.1, ``STATUS`` bit 3 (``WRITEBACK_PENDING``) reads 1 while a tracker entry is open. While
+``INVALIDATE`` waits with ``BUSY`` at 1, software can then tell a unit that waits for the backend's epoch
+notifications (bit 3 at 1) from one that waits for the L2 (bit 3 at 0). Release 1.0 reads the bit as 0.
+
 The full rules are in Surfbird-DDU interface, sections Start-up and invalidation, Reset and Epoch notifications.
 
 Power grid
@@ -289,16 +293,35 @@ low.
 In shift mode both clock ports carry the same 100 MHz scan clock with their rising edges aligned, and ``scan_en`` opens
 the clock gates. The shift budgets are those of the table above.
 
-The chains are stitched after global placement and exist only in the netlist. The RTL ties ``scan_out`` to 0, and no
+The 148 spare flops of release 1.1 are on no chain, and a change that uses one must stitch it in. The chains are
+stitched after global placement and exist only in the netlist. The RTL ties ``scan_out`` to 0, and no
 separate scan chain description is written. The shift through all 20 chains is simulated on the placed netlist by
 ``make check-scan``. Sign-off compares the routed netlist with synthesis only with ``scan_en`` at 0 and ``scan_out``
 left out, so the routed chains are covered by timing alone.
 
+Release 1.1 layout
+------------------
+
+Release 1.1 is the release 1.0 layout with one change made by an ECO (``eco/README.rst``). No placed cell of
+release 1.0 moved, and pins, pin order, outline and clock tree are unchanged, so a chip floorplan, power grid and
+clock plan made for release 1.0 still hold. The ECO adds 61 cells for ``STATUS`` bit 3 and removes the 6 gates of
+the old bit 3 logic, all in the register logic and beside the tracker, and the router rewired the nets around them.
+The views must still be exchanged as a set, because the netlist, the parasitics and the timing models have changed.
+
+The ECO also laid down 1,776 spare cells in 74 clusters of 22 logic cells and 2 tie cells (Surfbird-DDU
+specification, section Spare cells), so that the next change can be made in metal alone. Every point of the rows lies
+within 20 um, along x plus y, of a spare logic cell. Their inputs are tied to their own cluster's tie cells, their
+outputs are open, and the two spare flops of each cluster have their clocks tied low, so they draw leakage only and are
+on no scan chain and no clock tree. The spare list ``ddu_spares.csv`` gives each spare cell's instance, cell, origin
+and cluster, and ``make check-spares`` holds it to the layout and to the 20 um rule.
+
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/flow/views/`` from a clean checkout. Rebuilding needs the environment
-given in Surfbird-DDU, section Building and testing.
+``make eco-views`` builds the release 1.1 views into ``build/eco/flow/views/`` from a clean checkout, and ``make
+views`` builds those of release 1.0 into ``build/flow/views/``. The two sets hold the same files, and release 1.1
+adds the spare list. The make targets in the table are those of release 1.0. Rebuilding needs the environment given
+in Surfbird-DDU, section Building and testing.
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +369,11 @@ given in Surfbird-DDU, section Building and testing.
      - ``ddu_ir.rpt``
      - ``make build/flow/views/ddu_ir.rpt``
      - not checked against a limit. The report says how it differs from sign-off's IR check
+   * - spare cells (release 1.1)
+     - ``ddu_spares.csv``
+     - ``make eco-views``
+     - ``make check-spares``: the list equals the layout's spare cells, ties and open outputs, and every point of the
+       rows is within 20 um of a spare (shown failing by ``make check-spares-selftest``)
    * - seven-layer technology
      - ``tech7.tcl``, a copy of ``flow/tech7.tcl``, which writes ``build/tech/``
      - ``make tech``
