@@ -102,7 +102,7 @@ ECO_LAYOUT_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist 
 	check-handoff-sdc-selftest
 ECO_OWN_CHECKS := check-base-selftest check-spares check-spares-selftest eco-equivalence eco-equivalence-selftest
 
-.PHONY: eco-checks eco-test-selftest
+.PHONY: eco-checks eco-test-selftest picture-eco
 
 eco-checks:
 	status=0; $(eco_make) -k $(ECO_LAYOUT_CHECKS) || status=1; $(MAKE) -k $(ECO_OWN_CHECKS) || status=1; exit $$status
@@ -118,3 +118,10 @@ signoff:
 	$(MAKE) -j 2 check-base eco-views
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_RUN) -j $(THREADS) > build/signoff_eco.log 2>&1; \
 		status=$$?; tail -40 build/signoff_eco.log; $(MAKE) eco-checks || status=1; exit $$status
+
+# picture of the ECO's layout: the changed cells red, the spare cells orange
+runs/eco_layout.png: $(ECO_FLOW)/final.def flow/picture_layout.py
+	python3 flow/picture_layout.py $< $@ --lef $(CELL_LEFS) $(MACRO_LEFS) --width 1200 --mark 'eco_*' ff2020 \
+		--mark 'spare_*' ff9900
+
+picture-eco: runs/eco_layout.png
