@@ -190,5 +190,7 @@ Release 1.1 change: WRITEBACK_PENDING (Tests). The runs named for E2 to E5 are c
        configuration, ``signoff/ddu_eco.toml``, which records under its own name.
      - ``make`` rebuilds release 1.0 with its recorded figures, and the ECO run records under ``ddu_eco``
 
-The review's minor remarks concern the layout change (the new read path's full ``clk`` period of 1.0 ns, a spare cell grid of
-about 65 clusters with distances measured along x plus y, and the router's moves near changed nets) and have no test here.
+The review's minor remarks concern the layout change. The new read path has the full ``clk`` period of 1.0 ns, and sign-off's
+slack check times it. The spare cell grid of about 65 clusters, with distances measured along x plus y, is held by ``make
+check-spares``. The router moves neighbours of the changed nets, which the ECO stage routes again with them and the frozen check
+counts among its rerouted nets.
