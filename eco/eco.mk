@@ -50,7 +50,7 @@ $(ECO_FLOW)/cone_%.tcl: $(ECO_FLOW)/synth.v eco/%/registers.txt flow/eco_cone.py
 		--lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
 # the ECO stage on the release 1.0 layout
-$(ECO_FLOW)/eco.sha: $(BUILD)/final.def $(ECO_CONES) FORCE
+$(ECO_FLOW)/eco.sha: $(BUILD)/final.def $(BUILD)/final.spef $(ECO_CONES) FORCE
 	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(ECO_CONES) $(BACKEND_TCL) flow/eco.tcl flow/spares.tcl tools/tools.mk \
 		$(TECH_FILES),$(ECO_CHANGES))
 
@@ -114,7 +114,7 @@ eco-test-selftest:
 # whole sign-off of release 1.1: the start layout rebuilt and held to release 1.0, the ECO and its views,
 # the sign-off command, then the project's own checks
 signoff:
-	$(MAKE) $(BUILD)/final.def $(ECO_FLOW)/synth.v
+	$(MAKE) $(BUILD)/final.def $(BUILD)/final.spef $(ECO_FLOW)/synth.v
 	$(MAKE) -j 2 check-base eco-views
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_RUN) -j $(THREADS) > build/signoff_eco.log 2>&1; \
 		status=$$?; tail -40 build/signoff_eco.log; $(MAKE) eco-checks || status=1; exit $$status
