@@ -11,17 +11,23 @@ from layout import BUFFER, PLAIN_FLOP, SCAN_FLOP, CheckError, matches, read_def,
 class Report:
     def __init__(self):
         self.rows = []
+        self.notes = []
 
     def add(self, rule, passed, detail):
         self.rows.append((rule, passed, detail))
+
+    def note(self, rule, detail):
+        self.notes.append((rule, detail))
 
     def failed(self):
         return [row for row in self.rows if not row[1]]
 
     def print(self):
-        width = max(len(rule) for rule, _, _ in self.rows)
+        width = max(len(rule) for rule, _, _ in self.rows + [(rule, None, None) for rule, _ in self.notes])
         for rule, passed, detail in self.rows:
             print(f"{'pass' if passed else 'FAIL'}  {rule:<{width}}  {detail}")
+        for rule, detail in self.notes:
+            print(f"note  {rule:<{width}}  {detail}")
 
 
 def box(component, macros):
@@ -42,7 +48,7 @@ def side(pin, die):
     return min(distances, key=distances.get)
 
 
-def check_core(layout, macros, targets, report):
+def check_core(layout, macros, targets, report, final):
     physical = targets["core"]["physical_cells"]
     blocks = [c for c in layout.components.values() if macros[c.master].kind.startswith("BLOCK")]
     cells = [c for c in layout.components.values()
@@ -61,9 +67,13 @@ def check_core(layout, macros, targets, report):
     block_area = sum(macros[c.master].width * macros[c.master].height for c in blocks)
     utilisation = (cell_area + block_area) / core_area
     low, high = targets["core"]["utilisation"]
-    report.add("utilisation", low <= utilisation <= high,
-               f"{utilisation:.3f} ({cell_area:.0f} um2 cells + {block_area:.0f} um2 macros over "
-               f"{core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um), target {low} to {high}")
+    detail = (f"{utilisation:.3f} ({cell_area:.0f} um2 cells + {block_area:.0f} um2 macros over "
+              f"{core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um), target {low} to {high}")
+    if final:
+        # the target is the placed design's, and a routed layout carries the tree, repair and spare cells on top
+        report.note("utilisation", detail + " at placement, not judged on a final layout")
+    else:
+        report.add("utilisation", low <= utilisation <= high, detail)
 
     slvt = sum(1 for c in cells if c.master.endswith("_SL"))
     share = slvt / len(cells) if cells else 1.0
@@ -182,9 +192,10 @@ def check_layers(layout, targets, settings, report):
     report.add("pin layers", not pin_layers, "pins outside the signal layers: " + (", ".join(pin_layers) or "none"))
 
 
-def check_scan(layout, macros, targets, report):
+def check_scan(layout, macros, targets, report, spares):
     scan = targets["scan"]
     design = layout.design
+    spare = {name for name in design.instances if spares and matches(name, [spares])}
     tracer, chains = trace_chains(design, macros, scan["chains"], scan["clock_ports"])
     problems = [f"chain {c.index}: {p}" for c in chains for p in c.problems]
     report.add("chains traced", not problems, f"{len(chains)} chains" + (f", {problems[0]}" if problems else ""))
@@ -194,8 +205,12 @@ def check_scan(layout, macros, targets, report):
     report.add("chains balanced", balance <= scan["balance"],
                f"{min(lengths)} to {max(lengths)} flops, at most {scan['balance']} apart")
 
-    scan_flops = {name for name, master in design.instances.items() if SCAN_FLOP.match(master)}
+    scan_flops = {name for name, master in design.instances.items() if SCAN_FLOP.match(master) and name not in spare}
     plain = [name for name, master in design.instances.items() if PLAIN_FLOP.match(master)]
+    spare_flops = sum(1 for name in spare if SCAN_FLOP.match(design.instances[name]))
+    if spares:
+        report.note("spare flops", f"{spare_flops} scan flops named {spares} left out of the scan rules, since they "
+                    "stay off the chains until a change uses them")
     chained = [flop for c in chains for flop in c.flops]
     lost = scan_flops - set(chained)
     report.add("full scan", not plain and not lost and len(chained) == len(set(chained)),
@@ -245,6 +260,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--targets", default=str(Path(__file__).with_name("targets.toml")))
     parser.add_argument("--south-order")
+    parser.add_argument("--final", action="store_true", help="a routed layout: the placed utilisation is only noted")
+    parser.add_argument("--spares", help="name pattern of spare cells, kept out of the scan rules")
     args = parser.parse_args()
 
     try:
@@ -256,11 +273,11 @@ def main():
         if missing:
             raise CheckError(f"no LEF view of {', '.join(missing[:5])}")
         report = Report()
-        check_core(layout, macros, targets, report)
+        check_core(layout, macros, targets, report, args.final)
         check_macros(layout, targets, report)
         check_pins(layout, targets, args.south_order or targets["pins"]["south_order"], report)
         check_layers(layout, targets, args.settings, report)
-        chains = check_scan(layout, macros, targets, report)
+        chains = check_scan(layout, macros, targets, report, args.spares)
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"FAIL  floorplan check could not run: {error}")
         return 1

@@ -10,6 +10,7 @@ CHECK_SYNTH_NETLIST ?= build/flow/synth.v
 CHECK_SCAN_NETLIST ?= $(CHECKS_BUILD)/place.v
 CHECK_SETTINGS ?= $(wildcard flow/*.tcl) build/tech/fastroute.tcl
 CHECK_SOUTH_ORDER ?= flow/south_pins.txt
+CHECK_FLOORPLAN_ARGS ?=
 CHECK_RTL ?= $(wildcard rtl/*.sv)
 CHECK_MACRO_MODELS ?= sim/fakeram_256x64.sv sim/fakeram7_256x34.sv
 CHECK_LEF ?= $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -18,7 +19,7 @@ SPARE_LIST ?= build/eco/flow/spares.csv
 SPARE_DEF ?= build/eco/flow/final.def
 
 floorplan_check = python3 -B checks/check_floorplan.py $(1) --lef $(CHECK_LEF) --settings $(CHECK_SETTINGS) \
-                  --south-order $(CHECK_SOUTH_ORDER)
+                  --south-order $(CHECK_SOUTH_ORDER) $(CHECK_FLOORPLAN_ARGS)
 spares_check = python3 -B checks/check_spares.py $(1) $(2) --lef $(CHECK_LEF)
 prepare_sim = python3 -B checks/prepare_sim.py $(1) --out $(2) --kit-models $(CHECK_PLATFORM)/verilog/stdcell \
               --macro-models $(CHECK_MACRO_MODELS) --lef $(CHECK_LEF)

@@ -86,6 +86,7 @@ ECO_RUN := build/signoff/ddu_eco
 ECO_CHECKS := build/eco/checks
 eco_make = $(MAKE) BUILD=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=$(ECO_RUN) -o $(ECO_FLOW)/route.def \
 	CHECKS_BUILD=$(ECO_CHECKS) CHECK_PLACED_DEF=$(ECO_FLOW)/final.def CHECK_PLACED_DB=$(ECO_FLOW)/final.odb \
+	CHECK_FLOORPLAN_ARGS="--final --spares 'spare_*'" \
 	CHECK_SYNTH_NETLIST=$(ECO_FLOW)/final.v CHECK_RTL="$(wildcard $(ECO_SRC)/rtl/*.sv)" \
 	SIGNOFF_POWER_INPUTS="signoff/ddu.limits.toml eco/design.json $(ECO_FLOW)/synth.v $(wildcard constraints/*.sdc) \
 		$(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*.sv sim/*.sv) $(TECH)/asap7_tech_7m.lef $(TECH)/rcx_patterns_7m.rules"
