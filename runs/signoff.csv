@@ -13,3 +13,17 @@ ddu,setup_slack_ns,0.033548
 ddu,synth_cells,53940
 ddu,timed_endpoints,63368
 ddu,wire_length_um,509207
+ddu_eco,bench_staged_read_latency_cycles,5
+ddu_eco,bench_staging_bytes_per_cycle,61.07
+ddu_eco,cell_area_um2,10926.4
+ddu_eco,core_area_um2,30382.4
+ddu_eco,die_area_um2,31196.1
+ddu_eco,excepted_endpoints,0
+ddu_eco,exceptions,2
+ddu_eco,hold_slack_ns,0.015477
+ddu_eco,period_ns,1
+ddu_eco,power_mw,58.0168
+ddu_eco,setup_slack_ns,0.033358
+ddu_eco,synth_cells,53932
+ddu_eco,timed_endpoints,63368
+ddu_eco,wire_length_um,512378
