@@ -141,7 +141,7 @@ Release 1.1 review
 
 The release 1.1 part of the plan, bit 3 of ``STATUS`` added to the signed-off layout by ECO with spare cells, was reviewed once
 against the requirements, the plan and the repository at release 1.0. Its tests run on the release 1.1 sources and are listed in
-Release 1.1 change: WRITEBACK_PENDING (Tests). The runs named for E2 to E5 are checks of the release 1.1 sign-off run.
+Release 1.1 change: WRITEBACK_PENDING (Tests). The runs named for E2 to E5 are checks of the release 1.1 closing run (``runs/eco.rst``), in which each passed.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,8 @@ Release 1.1 change: WRITEBACK_PENDING (Tests). The runs named for E2 to E5 are c
      - The frozen clock tree check fails on the spare flops, because each spare flop's clock pin counts as an added sink.
      - serious
      - ``[frozen] except`` names the spare flops and the old cone's dead gates, each with its reason, and nothing else.
-     - the frozen check of the release 1.1 sign-off run, which passes with the except list
+     - the frozen check of the release 1.1 closing run, which passed with the except list (0 cells moved, 148 spare
+       flops and 6 dead gates excepted)
    * - E4
      - Allow entries for the spare cells would fail the structure check. ``constant_output`` is a top-level output driven by a
        constant, and an ``[[allow]]`` name that matches no finding fails the check.
@@ -188,7 +189,8 @@ Release 1.1 change: WRITEBACK_PENDING (Tests). The runs named for E2 to E5 are c
      - serious
      - ``rtl/``, ``flow/`` and ``signoff/ddu.toml`` stay at release 1.0. The change is a patch under ``eco/`` with its own sign-off
        configuration, ``signoff/ddu_eco.toml``, which records under its own name.
-     - ``make`` rebuilds release 1.0 with its recorded figures, and the ECO run records under ``ddu_eco``
+     - ``make check-base`` in the release 1.1 closing run found the rebuilt release 1.0 layout and netlist byte for
+       byte equal to release 1.0's, with its recorded cells and slack, and that run recorded under ``ddu_eco``
 
 The review's minor remarks concern the layout change. The new read path has the full ``clk`` period of 1.0 ns, and sign-off's
 slack check times it. The spare cell grid of about 65 clusters, with distances measured along x plus y, is held by ``make

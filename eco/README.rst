@@ -16,6 +16,10 @@ order of ``ECO_CHANGES`` in ``eco/eco.mk``.
      - unified diff of the RTL and the testbench against the sources with the earlier changes applied
    * - ``CHANGE/registers.txt``
      - the registers whose next state the change alters, by their RTL names
+   * - ``CHANGE/README.rst``
+     - the change, its tests and the bad inputs that each test was seen to fail on
+   * - ``CHANGE/selftest.patch``, ``CHANGE/selftest.sh``
+     - those bad inputs and the script that runs them (``make eco-test-selftest``)
    * - ``design.json``
      - design description of the changed sources, which ``make eco-src`` writes to ``build/eco/src``
    * - ``release_1.0.txt``

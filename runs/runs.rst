@@ -138,6 +138,26 @@ and fill aside. Overflow and DRC wait for routing.
      - 0
      - 10,762
      - ``release.rst``
+   * - closing 1.1
+     - ECO of ``STATUS`` bit 3 and spare cells on release 1.0, ``make signoff`` from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 10,926
+     - ``eco.rst``
+   * - release 1.1
+     - build of the closing 1.1 run, ``--release``
+     - sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 10,926
+     - ``release_1.1.rst``
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
