@@ -129,9 +129,9 @@ The project's own checks then passed on the ECO's layout (``make eco-checks``):
    xprop: pass, control outputs known at the end of reset and for 200 cycles after it
    check_handoff_sdc: pass  6 modes and corners, worst slack and every listed endpoint within 1 ps of the sign-off run
    spares: 74 clusters, 1776 cells, farthest point of the rows 18.86 um from a spare logic cell; 9 passed, 0 failed
-   eqcheck: eco exit 0 after 26 s
 
-The xprop line stands for the changed RTL and for the ECO's final netlist. The floorplan check notes the final
+The xprop line stands for the changed RTL and for the ECO's final netlist. The equivalence proof of the ECO's
+final netlist against the changed RTL (``make eco-equivalence``) passed in 26 s. The floorplan check notes the final
 utilisation of 55.7% without judging it, since its target is the placed design's, and it leaves the 148 spare flops
 out of its scan rules. Each check's selftest failed its bad input: the GDS with a shape on V7, the hand-off SDC with
 one port's hold budget 20 ps lower, the base record check with a report 1 ps worse in setup, the spare list with a
