@@ -139,3 +139,14 @@ cell moved and the layout with a cluster deleted, and the ECO netlist with the i
 inverted, which the proof found at ``axil_rdata[3]``.
 
 The whole ``make signoff`` took 87 minutes, from 05:55 to 07:22 on 8 threads.
+
+Release 1.0 configuration
+-------------------------
+
+``make signoff-base SIGNOFF_ARGS=`` then ran on the same build, at the same commit, without ``--record`` so that
+release 1.0's recorded figures stay as they are. It reused the release 1.0 layout that the closing run had rebuilt,
+built the release 1.0 views with the new SPEF and IR view, and took 73 minutes. Sign-off ended in
+``SIGNOFF PASS ddu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check
+holding 16 of 16 figures to release 1.0's, and the release 1.0 own checks passed (floorplan 24 rules, scan shift,
+reset on RTL and netlist, GDS layers, hand-off SDC, each selftest failing its bad input). The IR view of release 1.0
+now reads 2.12% on ``VDD`` and 1.71% on ``VSS``, against sign-off's 2.11% and 1.71%.
