@@ -126,3 +126,45 @@ runs/eco_layout.png: $(ECO_FLOW)/final.def flow/picture_layout.py
 		--mark 'spare_*' ff9900
 
 picture-eco: runs/eco_layout.png
+
+# release 1.2: CTRL bit 2 on the release 1.1 layout, in metal alone
+ECO2_CHANGES := writeback_pending writeback_disable
+ECO2_BUILD := build/eco2
+ECO2_SRC := $(ECO2_BUILD)/src
+ECO2_CONFIG := signoff/ddu_eco2.toml
+ECO2_PATCHES := $(foreach change,$(ECO2_CHANGES),eco/$(change)/change.patch)
+
+.PHONY: eco2-src eco2-test
+
+$(ECO2_BUILD)/src.sha: FORCE
+	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(ECO2_PATCHES),$(ECO2_CHANGES))
+
+$(ECO2_SRC)/applied: $(ECO2_BUILD)/src.sha
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	printf '%s\n' $(ECO2_PATCHES) > $@
+
+eco2-src: $(ECO2_SRC)/applied
+
+eco2-test: $(ECO2_SRC)/applied
+	mkdir -p $(CI_BUILD)
+	signoff run $(ECO2_CONFIG) --only $(TEST_CHECKS) --out $(CI_BUILD)/eco2_test -j $(CI_THREADS) > $(CI_BUILD)/eco2_test.log 2>&1; \
+		status=$$?; tail -20 $(CI_BUILD)/eco2_test.log; test $$status -eq 0 || exit $$status; \
+		tail -1 $(CI_BUILD)/eco2_test.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' || { echo "eco2-test: no verdict"; exit 1; }
+
+# synthesis of the release 1.2 sources with the release's settings, for the equivalence checks
+ECO2_FLOW := $(ECO2_BUILD)/flow
+ECO2_SYNTH_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(SYNTH_RTL))
+
+$(ECO2_FLOW)/synth.sha: $(ECO2_SRC)/applied $(TECH_FILES) FORCE
+	@$(call stamp,$(ECO2_SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(TECH)/asap7_tech_7m.lef $(TECH)/setRC.tcl,\
+		$(TOP) $(PARAMETERS) $(DONT_USE) $(MACROS))
+
+$(ECO2_FLOW)/synth.v: private SYNTH_RTL := $(ECO2_SYNTH_RTL)
+$(ECO2_FLOW)/synth.v: $(ECO2_FLOW)/synth.sha
+	$(call synthesize,$@,$(PARAMETERS))
+	grep -E "^(cells|registers|area|worst slack)" $@.results.txt
+
+eco2-synth: $(ECO2_FLOW)/synth.v
