@@ -91,7 +91,7 @@ eco_make = $(MAKE) BUILD=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=$(
 	SIGNOFF_POWER_INPUTS="signoff/ddu.limits.toml eco/design.json $(ECO_FLOW)/synth.v $(wildcard constraints/*.sdc) \
 		$(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/tb/*.sv sim/*.sv) $(TECH)/asap7_tech_7m.lef $(TECH)/rcx_patterns_7m.rules"
 
-.PHONY: eco-views signoff
+.PHONY: eco-views
 
 # the spare list goes with the views
 eco-views: $(ECO_FLOW)/route.def
@@ -114,7 +114,8 @@ eco-test-selftest:
 
 # whole sign-off of release 1.1: the start layout rebuilt and held to release 1.0, the ECO and its views,
 # the sign-off command, then the project's own checks
-signoff:
+.PHONY: signoff-eco
+signoff-eco:
 	$(MAKE) $(BUILD)/final.def $(BUILD)/final.spef $(ECO_FLOW)/synth.v
 	$(MAKE) -j 2 check-base eco-views
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_RUN) -j $(THREADS) > build/signoff_eco.log 2>&1; \
@@ -168,3 +169,95 @@ $(ECO2_FLOW)/synth.v: $(ECO2_FLOW)/synth.sha
 	grep -E "^(cells|registers|area|worst slack)" $@.results.txt
 
 eco2-synth: $(ECO2_FLOW)/synth.v
+
+# the metal-only patch on the release 1.1 layout
+# the plan finds the start nets and the spares, the wiring step cuts the moved pins' wiring back, a scratch
+# session routes the new branches up to M4 with every other net held, and the last session checks the result
+ECO2_PATCH := eco/writeback_disable/patch.py
+ECO2_SCRIPTS := flow/eco_points.py flow/eco_netlist.py flow/eco_wires.py flow/eco_scratch.tcl flow/eco_metal.tcl \
+	flow/setup.tcl tools/hooks.tcl tools/tools.mk checks/layout.py
+
+$(ECO2_FLOW)/eco.sha: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/spares.csv FORCE
+	@$(call stamp,$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/spares.csv $(ECO2_PATCH) $(ECO2_SCRIPTS) \
+		$(TECH_FILES),$(ECO2_CHANGES))
+
+$(ECO2_FLOW)/route.def $(ECO2_FLOW)/spares.csv &: $(ECO2_FLOW)/eco.sha
+	rm -rf $(ECO2_FLOW)/scratch && mkdir -p $(ECO2_FLOW)/scratch
+	python3 -B flow/eco_points.py --netlist $(ECO_FLOW)/final.v --def $(ECO_FLOW)/final.def --spares $(ECO_FLOW)/spares.csv \
+		--patch $(ECO2_PATCH) --change writeback_disable --liberty $(KIT)/lib/NLDM --lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--out $(ECO2_FLOW)/plan.json --spare-list $(ECO2_FLOW)/spares.csv > $(ECO2_FLOW)/points.log 2>&1 \
+		|| { tail -5 $(ECO2_FLOW)/points.log; exit 1; }
+	python3 -B flow/eco_wires.py patch --def $(ECO_FLOW)/final.def --plan $(ECO2_FLOW)/plan.json \
+		--tech-lef $(TECH)/asap7_tech_7m.lef --lef $(CELL_LEFS) $(MACRO_LEFS) --report $(ECO2_FLOW)/wires.json \
+		--branches $(ECO2_FLOW)/branches.tcl --out $(ECO2_FLOW)/patched.def > $(ECO2_FLOW)/wires.log 2>&1 \
+		|| { tail -5 $(ECO2_FLOW)/wires.log; exit 1; }
+	FLOW_BUILD=$(ECO2_FLOW)/scratch FLOW_ECO_PATCHED=$(ECO2_FLOW)/patched.def FLOW_ECO_BRANCHES=$(ECO2_FLOW)/branches.tcl \
+		FLOW_ECO_SCRATCH_DEF=$(ECO2_FLOW)/scratch/routed.def $(call layout,flow/eco_scratch.tcl,$(ECO2_FLOW)/scratch.log)
+	python3 -B flow/eco_wires.py splice --def $(ECO2_FLOW)/patched.def --routed $(ECO2_FLOW)/scratch/routed.def \
+		--tech-lef $(TECH)/asap7_tech_7m.lef --report $(ECO2_FLOW)/wires.json --out $(ECO2_FLOW)/spliced.def \
+		> $(ECO2_FLOW)/splice.log 2>&1 || { tail -5 $(ECO2_FLOW)/splice.log; exit 1; }
+	FLOW_BUILD=$(ECO2_FLOW) FLOW_ECO_SPLICED=$(ECO2_FLOW)/spliced.def $(call layout,flow/eco_metal.tcl,$(ECO2_FLOW)/eco.log)
+	cat $(ECO2_FLOW)/points.log $(ECO2_FLOW)/wires.log
+	grep "^eco" $(ECO2_FLOW)/scratch.log $(ECO2_FLOW)/eco.log
+
+eco2-route: $(ECO2_FLOW)/route.def
+
+# release 1.2: the views of the patched layout, by the release 1.0 rules in a folder of its own
+ECO2_RUN := build/signoff/ddu_eco2
+ECO2_CHECKS := build/eco2/checks
+eco2_make = $(MAKE) BUILD=$(ECO2_FLOW) SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_RUN=$(ECO2_RUN) -o $(ECO2_FLOW)/route.def \
+	CHECKS_BUILD=$(ECO2_CHECKS) CHECK_PLACED_DEF=$(ECO2_FLOW)/final.def CHECK_PLACED_DB=$(ECO2_FLOW)/final.odb \
+	CHECK_FLOORPLAN_ARGS="--final --spares 'spare_*'" \
+	CHECK_SYNTH_NETLIST=$(ECO2_FLOW)/final.v CHECK_RTL="$(wildcard $(ECO2_SRC)/rtl/*.sv)" \
+	SIGNOFF_POWER_INPUTS="signoff/ddu.limits.toml eco/writeback_disable/design.json $(ECO2_FLOW)/synth.v \
+		$(wildcard constraints/*.sdc) $(wildcard $(ECO2_SRC)/rtl/*.sv $(ECO2_SRC)/tb/*.sv sim/*.sv) \
+		$(TECH)/asap7_tech_7m.lef $(TECH)/rcx_patterns_7m.rules"
+
+.PHONY: eco2-route eco2-views eco2-checks eco2-signoff picture-eco2
+
+eco2-views: $(ECO2_FLOW)/route.def
+	$(eco2_make) views
+	cp $(ECO2_FLOW)/spares.csv $(ECO2_FLOW)/views/ddu_spares.csv
+
+# the project's own checks on the release 1.2 layout
+ECO2_LAYOUT_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
+	check-handoff-sdc-selftest
+ECO2_OWN_CHECKS := check-base-selftest check-eco-base-selftest check-spares-eco2 check-spares-eco2-selftest \
+	eco2-equivalence eco2-equivalence-selftest
+
+eco2-checks:
+	status=0; $(eco2_make) -k $(ECO2_LAYOUT_CHECKS) || status=1; $(MAKE) -k $(ECO2_OWN_CHECKS) || status=1; exit $$status
+
+# setup and hold through the changed pins: the start, the patch before routing, and the end
+ECO2_TIMING := $(ECO2_FLOW)/timing.log
+eco2_timing = FLOW_BUILD=$(ECO2_FLOW) FLOW_ECO_PINS=$(ECO2_FLOW)/plan.tcl FLOW_ECO_TIMING_STAGE=$(1) \
+	FLOW_ECO_TIMING_LAYOUT=$(2) $(3) $(call layout,flow/eco_timing.tcl,$(ECO2_FLOW)/timing_$(1).log)
+
+$(ECO2_TIMING): $(ECO2_FLOW)/final.spef flow/eco_timing.tcl
+	$(call eco2_timing,start,$(ECO_FLOW)/final.odb,FLOW_ECO_TIMING_SPEF=$(ECO_FLOW)/final.spef)
+	$(call eco2_timing,placed,$(ECO2_FLOW)/patched.def,)
+	$(call eco2_timing,end,$(ECO2_FLOW)/final.odb,FLOW_ECO_TIMING_SPEF=$(ECO2_FLOW)/final.spef)
+	grep -h "^eco_timing" $(ECO2_FLOW)/timing_start.log $(ECO2_FLOW)/timing_placed.log $(ECO2_FLOW)/timing_end.log > $@
+	cat $@
+
+eco2-timing: $(ECO2_TIMING)
+
+$(ECO2_FLOW)/final.spef: $(ECO2_FLOW)/route.def
+	$(eco2_make) $@
+
+# whole sign-off of release 1.2: release 1.0 rebuilt and held to its record, the release 1.1 ECO held to
+# release 1.1, the release 1.2 patch and its views, the sign-off command, then the project's own checks
+signoff:
+	$(MAKE) $(BUILD)/final.def $(BUILD)/final.spef $(ECO_FLOW)/synth.v $(ECO2_FLOW)/synth.v
+	$(MAKE) -j 2 check-base eco-views
+	$(MAKE) check-eco-base
+	$(MAKE) eco2-views eco2-timing
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_RUN) -j $(THREADS) > build/signoff_eco2.log 2>&1; \
+		status=$$?; tail -40 build/signoff_eco2.log; $(MAKE) eco2-checks || status=1; exit $$status
+
+# picture of the release 1.2 layout: the spares in use red, the free spares orange
+runs/eco2_layout.png: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/spares.csv flow/picture_layout.py
+	python3 flow/picture_layout.py $< $@ --lef $(CELL_LEFS) $(MACRO_LEFS) --width 1200 \
+		$$(awk -F, 'NR > 1 && $$6 != "free" { printf "--mark %s ff2020 ", $$1 }' $(ECO2_FLOW)/spares.csv) --mark 'spare_*' ff9900
+
+picture-eco2: runs/eco2_layout.png

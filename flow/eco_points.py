@@ -565,12 +565,29 @@ def main():
     parser.add_argument("--chains", type=int, default=20)
     parser.add_argument("--reach", type=float, default=REACH_UM)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-list", required=True, help="the spare list with the use of each spare")
     args = parser.parse_args()
     try:
         result = plan(args)
     except PlanError as error:
         sys.exit(f"eco_points: {error}")
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
+
+    # pins whose timing the change alters: the spares' outputs and the moved pins
+    pins = [f"{gate['instance']}/{'QN' if gate['cell'].startswith('SDF') else 'Y'}" for gate in result["gates"]]
+    pins += [f"{gate['instance']}/D" for gate in result["gates"] if gate["cell"].startswith("SDF")]
+    pins += [f"{move[0]}/{move[1]}" for move in result["moves"]]
+    Path(args.out).with_suffix(".tcl").write_text("set changed_pins {\n" + "\n".join(f"    {{{p}}}" for p in pins) + "\n}\n")
+
+    # the spare list with each spare's use: free, or the net that its output drives
+    used = {gate["instance"]: gate["net"] for gate in result["gates"]}
+    rows = list(csv.DictReader(open(args.spares)))
+    with open(args.spare_list, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["instance", "cell", "x_um", "y_um", "cluster", "use"])
+        for row in rows:
+            use = used.get(row["instance"], row.get("use") or "free")
+            writer.writerow([row["instance"], row["cell"], row["x_um"], row["y_um"], row["cluster"], use])
     for role, read in result["reads"].items():
         print(f"eco_points: {role}: {read['kind']} {' '.join(read['nets'][:4])}{' ...' if len(read['nets']) > 4 else ''}")
     for gate in result["gates"]:

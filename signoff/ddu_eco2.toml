@@ -12,7 +12,7 @@ gds = "build/eco2/flow/views/ddu.gds"
 start = "build/eco/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-except = ["SPARE_FLOP"]
+except = ["spare_34_dff_0"]
 reason = "the spare scan flop that becomes CTRL bit 2 is a new clock-tree sink, joined to an ungated clk leaf"
 
 [[mode]]
