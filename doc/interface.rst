@@ -355,7 +355,8 @@ L2 traffic of a request, in a quiet unit:
      - none
    * - planes, cached metadata
      - one compressed form
-     - four sectors, then byte 0 of the metadata entry (not after a format error, and not when 16 write-backs wait)
+     - four sectors, then byte 0 of the metadata entry (not after a format error, not when 16 write-backs wait, and
+       not while ``WRITEBACK_DISABLE`` is set)
    * - expanded, not staged
      - four sectors
      - none
@@ -438,7 +439,8 @@ ignored: every write is of a whole register.
      - ``CTRL``
      - rw
      - 0
-     - bit 0 ``ENABLE``, bit 1 ``INVALIDATE`` (write 1 to start, reads 0)
+     - bit 0 ``ENABLE``, bit 1 ``INVALIDATE`` (write 1 to start, reads 0), bit 2 ``WRITEBACK_DISABLE`` (tiles found
+       are not written back, from release 1.2; reads 0 and is ignored in releases 1.0 and 1.1)
    * - 0x004
      - ``STATUS``
      - ro
@@ -552,6 +554,39 @@ none.
 
 While ``BUSY`` is 1, the bit tells a unit that waits for the backend's epoch notifications (1) from one that waits for the L2 or
 for its own invalidation (0).
+
+Write-back disable
+~~~~~~~~~~~~~~~~~~
+
+``WRITEBACK_DISABLE`` is added in release 1.2. Software sets it for a surface that the backend will render again before the
+sampler reads it twice, to save the L2 write bandwidth of the write-back. While it is 1, a planes tile that the lookup finds takes
+none of the 16 places for write-back, exactly as when all 16 are held. The tile is fetched, expanded and returned with correct
+depth, stays planes in memory and is never written back. Tiles that already hold a place are written back as usual.
+
+Every ``CTRL`` write sets ``ENABLE`` and ``WRITEBACK_DISABLE`` from its data, so a write that starts ``INVALIDATE`` must carry
+both bits at the values wanted (0x7 keeps both set). ``rst_n`` clears the bit, as it clears ``ENABLE``, and ``ctl_rst_n``
+leaves it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - bit set in mid-traffic
+     - Lookups after the write response see the new value, and a lookup while the write is in progress may see either.
+       Tiles that held a place before the bit was set are written back once their epoch allows.
+   * - a planes tile found while the bit is 1
+     - No L2 write for the tile. ``WRITEBACKS`` does not count it, and ``WRITEBACK_PENDING`` is not set by it. A later request
+       for the tile after its slot was replaced reads and expands the compressed form again.
+   * - ``INVALIDATE`` while the bit is 1
+     - ``BUSY`` waits for the tiles that held a place before the bit was set, as before, and the invalidation completes.
+       ``WRITEBACK_PENDING`` is 0 no later than ``BUSY``.
+   * - bit cleared in mid-traffic
+     - Planes tiles found by lookups after the write response take a place again and are written back.
+   * - after ``rst_n``
+     - 0
+   * - after ``ctl_rst_n``
+     - unchanged
 
 Reset
 -----
