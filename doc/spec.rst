@@ -31,7 +31,7 @@ Every sampler request is looked up in the metadata cache and, in the same cycle,
      - 16 copies of ``CLEAR_DEPTH`` returned, no memory access
    * - planes
      - slot and tracker entry reserved, compressed form read, expanded into the slot, footprint read
-   * - planes, tracker full
+   * - planes, tracker full or ``WRITEBACK_DISABLE`` set
      - slot reserved unpinned, compressed form read and expanded, footprint read, no write-back
    * - expanded, not staged
      - slot reserved, four sectors read into it (a fill), footprint read
@@ -218,6 +218,17 @@ sets the bit. Because the invalidation waits for an empty tracker before its swe
 The bit enters the read value register of ``ddu_ctl_regs`` on ``clk``, through the ``STATUS`` term of the read multiplexer. Bit 3
 of that multiplexer is shared by all 13 register addresses, and the other addresses keep their own bit 3. Release 1.1's sources are
 release 1.0's with the change applied as a patch, and its layout is changed by ECO from release 1.0's.
+
+Release 1.2 adds bit 2 of ``CTRL``, ``WRITEBACK_DISABLE``, a register of ``ddu_ctl_regs`` like ``enable``. It is cleared by
+``rst_n``, kept by ``ctl_rst_n``, written from bit 2 of the data of every ``CTRL`` write, and read back through bit 2 of the read
+multiplexer. The lookup decides the pin in the cycle of the metadata read and tag compare, and pins a planes tile and opens a
+tracker entry for it only while the tracker has a free entry and the bit is 0. With the bit set, a planes tile therefore takes the
+full-tracker path, so it is never counted by ``WRITEBACKS`` and never sets ``STATUS`` bit 3. Entries opened earlier run to their
+release, and the invalidation waits for them as before. Register and lookup are both on ``clk``, so the bit's path has one 1.0 ns
+cycle, and a write takes effect for the lookups after its response. In the layout the register is a spare flop beside the lookup,
+so that the bit arrives early in the lookup's cycle. Release 1.1 has no such register, so it reads the bit as 0 and ignores writes
+to it. Release 1.2's sources apply the change as a second patch after release 1.1's, and its layout is release 1.1's changed in
+metal alone on the spare cells.
 
 The following rules keep the order. Each was needed by the protocol models, described with them, or by the plan review.
 
