@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the
-plan and the requirements followed, and release 1.1's change was reviewed after release 1.0. Each fault found is listed with its
-failing case, its severity, the fix taken into the specification, and the test or run that covers it. Tests are runs of the
-top-level testbench, listed with the testbench, and every test that the first two reviews name passes on the frozen RTL.
+plan and the requirements followed, release 1.1's change was reviewed after release 1.0, and release 1.2's after release 1.1. Each
+fault found is listed with its failing case, its severity, the fix taken into the specification, and the test or run that covers
+it. Tests are runs of the top-level testbench, listed with the testbench, and every test that the first two reviews name passes on
+the frozen RTL.
 
 First review
 ------------
@@ -196,3 +197,57 @@ The review's minor remarks concern the layout change. The new read path has the 
 slack check times it. The spare cell grid of about 65 clusters, with distances measured along x plus y, is held by ``make
 check-spares``. The router moves neighbours of the changed nets, which the ECO stage routes again with them and the frozen check
 counts among its rerouted nets.
+
+Release 1.2 review
+------------------
+
+The release 1.2 part of the plan, bit 2 of ``CTRL`` added to the release 1.1 layout in metal alone on the spare cells, was
+reviewed once against the requirements and the plan. The bit's behaviour through tiles, slots, tracker, invalidation, ``STATUS``
+bit 3, counters, both resets and format errors follows the full-tracker path, and no failing case was found there. The four faults
+below concern how the change is wired into the layout, and the runs named for them are checks of the release 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The new register was joined to the nearest ``clk`` leaf, and most leaves are gated. Behind a counter's clock gate, a write
+       of ``CTRL = 0x5`` gives the flop no edge and the bit reads 0. ``rst_n`` clears it only if that gate opens in reset, so the
+       bit and ``reserve_pin`` are unknown in four-state simulation, and equivalence fails on the register's enable.
+     - serious
+     - The flop takes an ungated ``clk`` leaf with a hold multiplexer in front of D, or the leaf of a clock gate whose enable
+       covers exactly the ``CTRL`` writes and every cycle of ``rst_n``.
+     - the bit's write, read-back and reset tests on the ECO netlist in four-state simulation (``make check-xprop-netlist`` on
+       the release 1.2 layout), and sign-off's equiv check of the ECO netlist
+   * - F2
+     - Incremental rerouting could not hold M5 to M7. About ten existing nets change pins (the ``clk`` leaf, a scan enable
+       branch, the cut chain net, ``tracker_free``, the write decode, read multiplexer bit 2 and the reset term). Destroying and
+       routing them again, as release 1.1's stage does, moves neighbours and clock trunks whatever their wire type and drops the
+       changed nets' own shapes above M4, and lowering the top layer on a routed database stops at the old guides.
+     - serious
+     - Only the new branches are routed, with M4 as the top layer, in a scratch session from a DEF in which every held net is
+       special wiring, and their wiring is spliced into the patched DEF.
+     - sign-off's frozen check with ``layers`` M5 to M7 and V4 to V6 and the base layers kept (``signoff/ddu_eco2.toml``)
+   * - F3
+     - With the register in the register logic, its wire to the lookup runs tens of um to about 200 um through the weakest spare
+       buffers, and reaches ``reserve_pin`` in the cycle of the 240 ps metadata read and tag compare. A start path there with
+       less than about 0.1 ns of slack then fails, and no start cell can be resized.
+     - serious at SS
+     - The flop is a spare in a cluster beside the lookup. The write enable, data and reset terms travel to it, and its value
+       back to the read multiplexer, on flop-to-flop paths with the whole cycle, buffered about every 20 um (about 20 to 40
+       spares).
+     - the ECO stage's setup and hold at every changed endpoint (``runs/eco2.rst``), and sign-off's slack check
+   * - F4
+     - Stitching into the nearest chain broke the scan targets. The 14,784 flops give chains of 739 and 740, and the new flop in
+       a 740 chain makes 741 against 739. A chain segment near the register logic can be on ``ctl_clk``, where a ``clk`` flop
+       between ``ctl_clk`` flops needs lockup latches that the spares lack, and breaks shift hold.
+     - moderate
+     - The flop is stitched between two ``clk`` flops of a 739 chain, and the chain list and the scan shift simulation are
+       updated.
+     - the scan shift simulation through every chain (``make check-scan``) and the floorplan check's chain rules
+       (``make check-floorplan``) on the release 1.2 layout
