@@ -315,6 +315,23 @@ outputs are open, and the two spare flops of each cluster have their clocks tied
 on no scan chain and no clock tree. The spare list ``ddu_spares.csv`` gives each spare cell's instance, cell, origin
 and cluster, and ``make check-spares`` holds it to the layout and to the 20 um rule.
 
+Release 1.2 layout
+------------------
+
+Release 1.2 adds ``CTRL`` bit 2, ``WRITEBACK_DISABLE``. While it is 1, planes tiles that the unit finds are expanded and
+returned but never written back, which saves the L2 write bandwidth for a surface that the backend will render again
+before the sampler reads it twice. ``rst_n`` clears the bit, so software sets it again with ``ENABLE`` after the reset,
+and every ``CTRL`` write must carry it, ``INVALIDATE`` included. Releases 1.0 and 1.1 read the bit as 0 and ignore it.
+Its outcome is given in Surfbird-DDU interface, section Write-back disable.
+
+The change is made in metal alone on the release 1.1 layout. No cell is added, removed, moved or resized, and pins, pin
+order and outline are unchanged. The spare flop that becomes the register joins the ``clk`` tree as its one new sink and
+is stitched into a chain of 739 flops, between two ``clk`` flops. Only the masks of M1 to M4 and V1 to V3 are cut
+again, and M5 to M7, V4 to V6 and the base layers are those of release 1.1. The views must still be exchanged as a set.
+
+The spare cells that the change uses and those left for later changes are counted in the release 1.2 ECO run record
+(``runs/eco2.rst``).
+
 Hand-off views
 --------------
 
