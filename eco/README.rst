@@ -5,7 +5,7 @@ Release 1.0 (commit ``2298687``) is the signed-off layout, and every later chang
 engineering change order (ECO) that moves no placed cell. The sources in ``rtl/``, ``tb/``, ``flow/`` and the sign-off
 configuration ``signoff/ddu.toml`` stay at release 1.0, so that ``make`` still rebuilds the start layout, byte for
 byte, and ``make signoff-base`` still signs it off. Each change is a folder here, and the changes are applied in the
-order of ``ECO_CHANGES`` in ``eco/eco.mk``.
+order of ``ECO_CHANGES`` (release 1.1) or ``ECO2_CHANGES`` (release 1.2) in ``eco/eco.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +22,9 @@ order of ``ECO_CHANGES`` in ``eco/eco.mk``.
      - those bad inputs and the script that runs them (``make eco-test-selftest``)
    * - ``design.json``
      - design description of the changed sources, which ``make eco-src`` writes to ``build/eco/src``
+   * - ``CHANGE/design.json``
+     - from release 1.2, the design description of the sources with this change and the earlier ones, which
+       ``make eco2-src`` writes to ``build/eco2/src``
    * - ``release_1.0.txt``
      - hashes of the release 1.0 final layout and netlist, and the closing run's figures that ``make check-base``
        holds a rebuilt start layout to
@@ -39,16 +42,28 @@ Changes
    * - ``writeback_pending``
      - 1.1
      - ``u_regs.u_rdata.q[3]``
-     - ``STATUS`` bit 3 reads 1 while a tracker entry is open (``doc/interface.rst``, register map)
+     - ``STATUS`` bit 3 reads 1 while a tracker entry is open (Surfbird-DDU interface, Registers)
+   * - ``writeback_disable``
+     - 1.2
+     - a new register on a spare flop
+     - ``CTRL`` bit 2 stops the write-back of tiles found while it is set (Surfbird-DDU interface, Write-back disable)
 
 The stage
 ---------
 
-No tool computes a functional patch, so the stage copies logic from a synthesis of the changed sources. The changed
-sources are synthesized with the release's settings (``make eco-synth``). ``flow/eco_cone.py`` then walks back from the
-D pin of each listed register in that netlist and stops at register outputs, macro outputs, ports and tie cells. Only
-registers keep their RTL names in both netlists, so the cone's inputs are found in the start layout by register name
-and pin. Gate and net names are not compared.
+No tool computes a functional patch, so the ECO stage works from a synthesis of the changed sources, in one of two
+modes. The cone copy (release 1.1) copies whole register cones into new cells placed in free sites. It fits while
+cells can still be added, that is before the base masks are cut, and where a change touches few registers with small
+cones. The patch at the point of change (release 1.2) wires the new logic from spare cells in metal alone, and fits
+once the base masks are cut.
+
+Cone copy
+~~~~~~~~~
+
+The changed sources are synthesized with the release's settings (``make eco-synth``). ``flow/eco_cone.py`` then
+walks back from the D pin of each listed register in that netlist and stops at register outputs, macro outputs,
+ports and tie cells. Only registers keep their RTL names in both netlists, so the cone's inputs are found in the
+start layout by register name and pin. Gate and net names are not compared.
 
 ``flow/eco.tcl`` (``make eco-route``) reads the release 1.0 database and its parasitics and then works as follows:
 
@@ -69,9 +84,34 @@ The finish stage, the GDS, the timing views and the hand-off views then run with
 Its ``[frozen]`` table starts from the release 1.0 final DEF, keeps placement, pins, pin order, outline and clock tree,
 and excepts only the spare flops and the dead gates of the old cones.
 
+Patch at the point of change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch starts from the release 1.1 layout. No cell is added, removed, moved or resized, fill included, and only
+M1 to M4 and V1 to V3 change.
+
+1. The nets that the changed logic reads and the net that it replaces are found in the start netlist, by name where
+   synthesis kept one. Otherwise the start net is the one whose function equals that of the changed netlist's net,
+   as proved by the equivalence proof and not by simulation alone.
+2. The new logic is mapped onto the spare cell types, and each new gate takes a free spare of its type, chosen by
+   total wire. Start gates that the patch leaves driving nothing stay in place and are listed.
+3. Only the new branches are routed, with M4 as their top layer, in a scratch session from a DEF in which every other
+   net is held as special wiring. Their wiring is then spliced into the patched DEF, so every other wire, every shape
+   on M5 to M7 and V4 to V6, and fill stay as they are.
+4. The stage reports each spare used with its cluster and the net that it serves, and setup and hold at every
+   changed endpoint.
+
+Release 1.1's cone copy re-created an address decode that the start layout already held, and placed ten inverters
+halfway between driver and load at about x = 100 um. The patch at the point of change reads the start layout's own
+nets where the change enters, so it avoids both. For release 1.2 a cone copy would also have taken hundreds of
+spare cells, because ``tracker_free`` reaches the lookup's and the tracker's registers.
+
+``signoff/ddu_eco2.toml`` signs the result off under the name ``ddu_eco2``. Its ``[frozen]`` table starts from the
+release 1.1 final DEF, keeps the base layers, pins, pin order, outline and clock tree and every shape on M5 to M7 and
+V4 to V6, and excepts only the spare flop that becomes the new register.
+
 The next change
 ---------------
 
-The next change takes its own folder with its patch and register list, and is added to ``ECO_CHANGES`` after
-``writeback_pending``. A change in metal alone must connect spare cells in place of new cells and keep the base
-layers of the release 1.1 layout. The stage has no such mode yet: it adds cells, and it starts from release 1.0.
+The next change takes its own folder with its patch, and is added after ``writeback_disable``. Once the base masks
+are cut, it must be made as a patch at the point of change.
