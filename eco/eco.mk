@@ -134,7 +134,7 @@ ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_CONFIG := signoff/ddu_eco2.toml
 ECO2_PATCHES := $(foreach change,$(ECO2_CHANGES),eco/$(change)/change.patch)
 
-.PHONY: eco2-src eco2-test
+.PHONY: eco2-src eco2-test eco2-test-selftest
 
 $(ECO2_BUILD)/src.sha: FORCE
 	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(ECO2_PATCHES),$(ECO2_CHANGES))
@@ -153,6 +153,10 @@ eco2-test: $(ECO2_SRC)/applied
 	signoff run $(ECO2_CONFIG) --only $(TEST_CHECKS) --out $(CI_BUILD)/eco2_test -j $(CI_THREADS) > $(CI_BUILD)/eco2_test.log 2>&1; \
 		status=$$?; tail -20 $(CI_BUILD)/eco2_test.log; test $$status -eq 0 || exit $$status; \
 		tail -1 $(CI_BUILD)/eco2_test.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' || { echo "eco2-test: no verdict"; exit 1; }
+
+# the bit 2 tests shown failing on release 1.1's RTL and on wrong versions of the change
+eco2-test-selftest:
+	SELFTEST_OUT=$(ECO2_BUILD)/selftest CI_THREADS=$(CI_THREADS) sh eco/writeback_disable/selftest.sh
 
 # synthesis of the release 1.2 sources with the release's settings, for the equivalence checks
 ECO2_FLOW := $(ECO2_BUILD)/flow
