@@ -392,6 +392,8 @@ def plan(args):
     for role, (read_role, reach) in getattr(patch, "NEAR", {}).items():
         points = [design.place(cell) for cell, _ in reads[read_role].get("pins", [])]
         if not points:
+            points = design.net_points(reads[read_role]["nets"][0])
+        if not points:
             raise PlanError(f"{role} is held beside {read_role}, which names no pin")
         near_points[role] = (points, reach)
 
@@ -434,6 +436,7 @@ def plan(args):
     flop_point = (float(flop["x_um"]), float(flop["y_um"]))
     tracer, chains = trace(design, args)
     shortest = min(len(chain.flops) for chain in chains)
+    leaves = ungated_leaves(design)
     pairs = []
     for chain in chains:
         if len(chain.flops) != shortest:
@@ -444,6 +447,9 @@ def plan(args):
             first_cell = design.netlist.cells[first]
             second_cell = design.netlist.cells[second]
             if second_cell.pins.get("SI") != first_cell.pins.get("QN"):
+                continue
+            # the flop before shares the register's ungated leaf, so that the shift path into it sees no skew
+            if first_cell.pins.get("CLK") not in leaves:
                 continue
             cost = manhattan(flop_point, design.place(first)) + manhattan(flop_point, design.place(second))
             pairs.append((cost, chain.index, first, second))
@@ -458,8 +464,7 @@ def plan(args):
     moves.append([second, "SI", first_cell.pins["QN"], register_net])
 
     # an ungated clk leaf, so that the register sees every CTRL write and every reset cycle
-    leaves = ungated_leaves(design)
-    leaf = min(leaves, key=lambda net: (min(manhattan(flop_point, design.place(s)) for s in leaves[net]), net))
+    leaf = first_cell.pins["CLK"]
     connections.append([flop["instance"], "CLK", leaf])
 
     # spare buffers on new nets that reach past the limit
@@ -575,7 +580,7 @@ def main():
 
     # pins whose timing the change alters: the spares' outputs and the moved pins
     pins = [f"{gate['instance']}/{'QN' if gate['cell'].startswith('SDF') else 'Y'}" for gate in result["gates"]]
-    pins += [f"{gate['instance']}/D" for gate in result["gates"] if gate["cell"].startswith("SDF")]
+    pins += [f"{gate['instance']}/{pin}" for gate in result["gates"] if gate["cell"].startswith("SDF") for pin in ("D", "SI")]
     pins += [f"{move[0]}/{move[1]}" for move in result["moves"]]
     Path(args.out).with_suffix(".tcl").write_text("set changed_pins {\n" + "\n".join(f"    {{{p}}}" for p in pins) + "\n}\n")
 

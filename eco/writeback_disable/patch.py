@@ -47,8 +47,9 @@ GATES = [
     ("inv", "read_out", {"A": "read_bit_next_n", "Y": "read_bit_next"}),
 ]
 
-# the read-back gates sit beside the read value register, where the start net's wire ends
-NEAR = {"read": ("read_bit", 25.0), "read_out": ("read_bit", 25.0)}
+# the read-back gates sit beside the read value register, where the start net's wire ends, and the pin gate
+# beside the driver of the lookup's binding path, whose slack the patch must keep
+NEAR = {"read": ("read_bit", 25.0), "read_out": ("read_bit", 25.0), "pin": ("pin_free_n", 20.0)}
 
 # the register sits beside the lookup's pin decision and joins a scan chain there
 REGISTER = {"gate": "register", "near": "pin_free", "reach_um": 25.0}
