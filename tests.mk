@@ -6,6 +6,8 @@ PLACE_PROOF := $(CI_BUILD)/equivalence/place
 FINAL_PROOF := $(CI_BUILD)/equivalence/final
 ECO_PROOF := $(CI_BUILD)/equivalence/eco
 ECO_SELFTEST := $(CI_BUILD)/equivalence/eco_selftest
+ECO2_PROOF := $(CI_BUILD)/equivalence/eco2
+ECO2_SELFTEST := $(CI_BUILD)/equivalence/eco2_selftest
 
 # the rules below must not become the default goal
 default_goal := $(.DEFAULT_GOAL)
@@ -16,7 +18,8 @@ default_goal := $(.DEFAULT_GOAL)
 
 include tools/tests.mk
 
-.PHONY: test equivalence final-equivalence eco-equivalence eco-equivalence-selftest ci
+.PHONY: test equivalence final-equivalence eco-equivalence eco-equivalence-selftest eco2-equivalence \
+	eco2-equivalence-selftest ci
 
 # testbench and design checks by the sign-off command
 # the last line is read as well as the exit code, so that a run which stops before its verdict fails.
@@ -45,6 +48,15 @@ $(ECO_SELFTEST)/in/final.v: $$(ECO_FLOW)/final.v checks/proof_netlist.py
 	mkdir -p $(@D)
 	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --invert-data 'u_regs.u_rdata.q[3]' --out $@
 
+$(ECO2_PROOF)/in/final.v: $$(ECO2_FLOW)/final.v checks/proof_netlist.py
+	mkdir -p $(@D)
+	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --out $@
+
+# release 1.2's netlist with the read value register's bit 2 input inverted, so that every read shows bit 2 wrong
+$(ECO2_SELFTEST)/in/final.v: $$(ECO2_FLOW)/final.v checks/proof_netlist.py
+	mkdir -p $(@D)
+	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --invert-data 'u_regs.u_rdata.q[2]' --out $@
+
 # equivalence of release 1.0's final netlist with the RTL
 final-equivalence: $(GATE_PROOF)/job.yaml $(FINAL_PROOF)/job.yaml
 	@$(call equivalence,$(GATE_PROOF))
@@ -57,6 +69,14 @@ eco-equivalence: $(GATE_PROOF)/job.yaml $(ECO_PROOF)/job.yaml
 
 eco-equivalence-selftest: $(ECO_SELFTEST)/job.yaml
 	@$(call equivalence_difference,$(ECO_SELFTEST),axil_rdata[3])
+
+# equivalence of release 1.2's final netlist with its RTL, both changes applied
+eco2-equivalence: $(GATE_PROOF)/job.yaml $(ECO2_PROOF)/job.yaml
+	@$(call equivalence,$(GATE_PROOF))
+	@$(call equivalence,$(ECO2_PROOF))
+
+eco2-equivalence-selftest: $(ECO2_SELFTEST)/job.yaml
+	@$(call equivalence_difference,$(ECO2_SELFTEST),axil_rdata[2])
 
 ci:
 	bash .ci/run
