@@ -116,3 +116,27 @@ $(ECO_SELFTEST)/job.yaml: $(ECO_PROOF)/job.yaml $(ECO_SELFTEST)/in/final.v
 	rm -rf $(@D)/in/stages
 	cp -r $(ECO_PROOF)/in/ref.v $(ECO_PROOF)/in/ref.v.boxes $(ECO_PROOF)/in/stages $(@D)/in/
 	$(call eqcheck_job,$@,$(TOP),ref.v,final.v,$(PLACE_LIBERTY),clk ctl_clk,$(final_job_lines))
+
+# release 1.2: the same jobs on the netlist of the metal-only change, against the sources with both patches
+$(ECO2_PROOF)/in/ref.v: $$(ECO2_FLOW)/synth.v tools/tests.mk
+	mkdir -p $(@D)
+	$(call reference,$@,$(TOP),$(PLACE_LIBERTY),$(ECO2_SYNTH_RTL),--remove-port scan_out)
+
+$(ECO2_PROOF)/in/synth.v: private GATESYN := $(GATESYN) tools/stages.tcl $(ECO2_PROOF)/in/stages
+$(ECO2_PROOF)/in/synth.v: private THREADS := $(CI_THREADS)
+$(ECO2_PROOF)/in/synth.v: private SYNTH_RTL = $(ECO2_SYNTH_RTL)
+$(ECO2_PROOF)/in/synth.v: $$(ECO2_FLOW)/synth.v tools/stages.tcl tools/tests.mk
+	rm -rf $(ECO2_PROOF)/in/stages
+	mkdir -p $(ECO2_PROOF)/in/stages
+	$(call synthesize,$@,$(PARAMETERS))
+	@cmp -s $@ $(ECO2_FLOW)/synth.v || { echo "equivalence: the stages come from a netlist other than $(ECO2_FLOW)/synth.v"; \
+		rm -f $@; exit 1; }
+
+$(ECO2_PROOF)/job.yaml: $(ECO2_PROOF)/in/ref.v $(ECO2_PROOF)/in/synth.v $(ECO2_PROOF)/in/final.v
+	$(call eqcheck_job,$@,$(TOP),ref.v,final.v,$(PLACE_LIBERTY),clk ctl_clk,$(final_job_lines))
+
+# release 1.2's proof on a netlist that differs from its RTL
+$(ECO2_SELFTEST)/job.yaml: $(ECO2_PROOF)/job.yaml $(ECO2_SELFTEST)/in/final.v
+	rm -rf $(@D)/in/stages
+	cp -r $(ECO2_PROOF)/in/ref.v $(ECO2_PROOF)/in/ref.v.boxes $(ECO2_PROOF)/in/stages $(@D)/in/
+	$(call eqcheck_job,$@,$(TOP),ref.v,final.v,$(PLACE_LIBERTY),clk ctl_clk,$(final_job_lines))
