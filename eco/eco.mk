@@ -246,8 +246,11 @@ $(ECO2_TIMING): $(ECO2_FLOW)/final.spef flow/eco_timing.tcl
 
 eco2-timing: $(ECO2_TIMING)
 
+# the views' own make builds the SPEF, so the rule stands only outside it
+ifneq ($(BUILD),$(ECO2_FLOW))
 $(ECO2_FLOW)/final.spef: $(ECO2_FLOW)/route.def
 	$(eco2_make) $@
+endif
 
 # whole sign-off of release 1.2: release 1.0 rebuilt and held to its record, the release 1.1 ECO held to
 # release 1.1, the release 1.2 patch and its views, the sign-off command, then the project's own checks
