@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a rebuilt release 1.0 layout to the record of the closing run: the same final layout and
-netlist, byte for byte, and the same sign-off figures for cells and slack."""
+"""Holds a rebuilt release layout to the record of its closing run: the same final layout and netlist,
+byte for byte, and the same sign-off figures."""
 
 import argparse
 import hashlib
@@ -22,6 +22,7 @@ def main():
     parser.add_argument('--files', nargs='+', required=True, help='the rebuilt final.def and final.v')
     parser.add_argument('--report', required=True, help="sign-off report.json of a run on the rebuilt layout")
     parser.add_argument('--figures', nargs='+', required=True, help='recorded figures that the report must match')
+    parser.add_argument('--release', required=True, help='name of the recorded release, for the log')
     args = parser.parse_args()
 
     hashes = {}
@@ -47,9 +48,9 @@ def main():
             continue
         found = sha256(path)
         if found == hashes[name]:
-            print(f'PASS  {name} equals release 1.0 ({found[:16]})')
+            print(f'PASS  {name} equals release {args.release} ({found[:16]})')
         else:
-            print(f'FAIL  {name} differs from release 1.0 ({found[:16]} against {hashes[name][:16]})')
+            print(f'FAIL  {name} differs from release {args.release} ({found[:16]} against {hashes[name][:16]})')
             failed += 1
     for figure in args.figures:
         if figure not in figures or figure not in report:

@@ -69,7 +69,8 @@ $(BASE_RUN)/report.json: $(BUILD)/final.def $(BUILD)/synth.v
 	signoff run signoff/ddu.toml --only placement,slack --out $(BASE_RUN) -j $(HANDOFF_THREADS) > build/signoff_base.log 2>&1; \
 		status=$$?; tail -5 build/signoff_base.log; test $$status -eq 0 || rm -f $@; exit $$status
 
-base_check = python3 -B checks/check_base.py --record eco/release_1.0.txt --files $(1) --report $(2) --figures $(BASE_FIGURES)
+base_check = python3 -B checks/check_base.py --record eco/release_1.0.txt --release 1.0 --files $(1) --report $(2) \
+	--figures $(BASE_FIGURES)
 
 check-base: $(BASE_RUN)/report.json
 	@$(call logged,$(call base_check,$(BUILD)/final.def $(BUILD)/final.v,$<),build/check_base.log)
@@ -134,7 +135,7 @@ ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_CONFIG := signoff/ddu_eco2.toml
 ECO2_PATCHES := $(foreach change,$(ECO2_CHANGES),eco/$(change)/change.patch)
 
-.PHONY: eco2-src eco2-test
+.PHONY: eco2-src eco2-test check-eco-base check-eco-base-selftest
 
 $(ECO2_BUILD)/src.sha: FORCE
 	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(ECO2_PATCHES),$(ECO2_CHANGES))
@@ -168,3 +169,32 @@ $(ECO2_FLOW)/synth.v: $(ECO2_FLOW)/synth.sha
 	grep -E "^(cells|registers|area|worst slack)" $@.results.txt
 
 eco2-synth: $(ECO2_FLOW)/synth.v
+
+# the rebuilt release 1.1 layout held to its record, the start of release 1.2
+ECO_BASE_RUN := build/signoff/eco_base
+ECO_BASE_CHECKS := placement,routing,slack
+ECO_BASE_FIGURES := placed_cells wire_length_um setup_slack_ns hold_slack_ns
+
+# the finish stage's own rule makes them inside the ECO's make, so this one must stay out of it
+ifneq ($(BUILD),$(ECO_FLOW))
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/route.def
+	$(eco_make) $(ECO_FLOW)/final.def
+endif
+
+$(ECO_BASE_RUN)/report.json: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
+	signoff run $(ECO_CONFIG) --only $(ECO_BASE_CHECKS) --out $(ECO_BASE_RUN) -j $(THREADS) \
+		> build/signoff_eco_base.log 2>&1; status=$$?; tail -5 build/signoff_eco_base.log; test $$status -eq 0 || rm -f $@; \
+		exit $$status
+
+eco_base_check = python3 -B checks/check_base.py --record eco/release_1.1.txt --release 1.1 --files $(1) --report $(2) \
+	--figures $(ECO_BASE_FIGURES)
+
+check-eco-base: $(ECO_BASE_RUN)/report.json
+	@$(call logged,$(call eco_base_check,$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v,$<),build/check_eco_base.log)
+
+# the check shown failing on a report whose wire is 1 um longer
+check-eco-base-selftest: $(ECO_BASE_RUN)/report.json
+	mkdir -p build/check_eco_base_selftest
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["wire_length_um"] += 1; \
+		json.dump(r, open(sys.argv[2], "w"))' $< build/check_eco_base_selftest/report.json
+	@$(call expect_failure,$(call eco_base_check,$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v,build/check_eco_base_selftest/report.json),FAIL  wire_length_um,build/check_eco_base_selftest/check_eco_base.log)
