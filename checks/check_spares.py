@@ -44,6 +44,7 @@ class Spare:
     y: float
     cluster: str
     kind: str = ""
+    use: str = "free"
 
 
 @dataclass
@@ -53,21 +54,31 @@ class Layout:
     spares: dict = field(default_factory=dict)
     nets: dict = field(default_factory=dict)
     pins: dict = field(default_factory=dict)
+    cells: dict = field(default_factory=dict)
+    ports: dict = field(default_factory=dict)
+
+
+HEADER = ["instance", "cell", "x_um", "y_um", "cluster"]
 
 
 def read_list(path):
+    """A list without the use column, as release 1.1 writes it, lists every spare as free."""
     spares = {}
     with open(path, newline="") as handle:
         rows = list(csv.reader(handle))
-    if not rows or rows[0] != ["instance", "cell", "x_um", "y_um", "cluster"]:
-        raise CheckError(f"{path}: the first line is not the header instance,cell,x_um,y_um,cluster")
+    if not rows or rows[0] not in (HEADER, HEADER + ["use"]):
+        raise CheckError(f"{path}: the first line is not the header {','.join(HEADER)}[,use]")
+    width = len(rows[0])
     for number, row in enumerate(rows[1:], 2):
-        if len(row) != 5:
-            raise CheckError(f"{path}:{number}: {len(row)} fields, not 5")
-        name, master, x, y, cluster = row
+        if len(row) != width:
+            raise CheckError(f"{path}:{number}: {len(row)} fields, not {width}")
+        name, master, x, y, cluster = row[:5]
+        use = row[5] if width == 6 else "free"
         if name in spares:
             raise CheckError(f"{path}:{number}: {name} is listed twice")
-        spares[name] = Spare(name, master, float(x), float(y), cluster)
+        if not use or use != use.strip():
+            raise CheckError(f"{path}:{number}: use {use!r} is neither free nor a net name")
+        spares[name] = Spare(name, master, float(x), float(y), cluster, use=use)
     if not spares:
         raise CheckError(f"{path}: lists no spare cell")
     return spares
@@ -101,13 +112,18 @@ def read_def(path):
                     if len(words) < 13 or words[6] != "DO" or words[9] != "1" or words[10] != "STEP":
                         raise CheckError(f"{path}: row line not understood: {line.strip()}")
                     layout.rows.append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
-            elif section == "COMPONENTS" and words[0] == "-" and words[1].startswith("spare_"):
+            elif section == "COMPONENTS" and words[0] == "-":
                 while ";" not in line:
                     line += " " + next(lines)
                 placed = PLACED.search(line)
-                if not placed:
-                    raise CheckError(f"{path}: {words[1]} is not placed")
-                layout.spares[words[1]] = Spare(words[1], words[2], int(placed.group(2)), int(placed.group(3)), "")
+                name = plain(words[1])
+                layout.cells[name] = (words[2], (int(placed.group(2)), int(placed.group(3))) if placed else None)
+                if name.startswith("spare_"):
+                    if not placed:
+                        raise CheckError(f"{path}: {name} is not placed")
+                    layout.spares[name] = Spare(name, words[2], int(placed.group(2)), int(placed.group(3)), "")
+            elif section == "PINS" and words[0] == "-" and "DIRECTION" in words:
+                layout.ports[plain(words[1])] = words[words.index("DIRECTION") + 1]
             elif section == "NETS" and words[0] == "-":
                 head = net_head(lines, line)
                 connections = [(plain(first), plain(second)) for first, second in TUPLE.findall(head)]
@@ -167,7 +183,97 @@ def farthest(rows, boxes, height, step, reach):
     return worst + step / 2 + height / 2, where
 
 
-def check(spares, layout, macros, targets, report):
+def pin_direction(layout, macros, instance, pin):
+    if instance == "PIN":
+        port = layout.ports.get(pin)
+        return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port, port)
+    master = layout.cells.get(instance, (None,))[0]
+    if master not in macros:
+        raise CheckError(f"no LEF view of {master or 'the cell'} of {instance}")
+    return macros[master].pins.get(pin)
+
+
+def drivers(layout, macros, net):
+    """Pins that drive a net: cell outputs and the design's input ports."""
+    return [(i, p) for i, p in layout.nets.get(net, []) if pin_direction(layout, macros, i, p) == "OUTPUT"]
+
+
+def is_tie(layout, macros, instance):
+    """A cell with an output and no input is a tie cell."""
+    if instance == "PIN":
+        return False
+    pins = macros[layout.cells[instance][0]].pins.values()
+    return "OUTPUT" in pins and "INPUT" not in pins
+
+
+def check_used(spares, layout, macros, ties, report):
+    used = [name for name in sorted(layout.spares) if name in spares and spares[name].use != "free"]
+
+    # outputs of the used spares
+    wrong = []
+    for name in used:
+        spare, net = layout.spares[name], spares[name].use
+        outputs = [p for p, d in macros[spare.master].pins.items() if d == "OUTPUT"]
+        if spare.kind in ties or len(outputs) != 1:
+            wrong.append(f"{name} is listed on {net}, but only a logic cell with one output can be used")
+            continue
+        found = layout.pins.get((name, outputs[0]))
+        if found != net:
+            wrong.append(f"{name}/{outputs[0]} is on {found or 'no net'}, listed on {net}")
+            continue
+        others = [(i, p) for i, p in layout.nets[net] if (i, p) != (name, outputs[0])]
+        loads = [c for c in others if pin_direction(layout, macros, *c) == "INPUT"]
+        driving = [c for c in others if pin_direction(layout, macros, *c) == "OUTPUT"]
+        if not loads:
+            wrong.append(f"{net}, driven by {name}/{outputs[0]}, has no load")
+        elif driving:
+            wrong.append(f"{net} is also driven by {driving[0][0]}/{driving[0][1]}")
+    report.add("used outputs", not wrong,
+               f"{counted(len(used), 'used spare')}, each output on its listed net, with loads and no other driver"
+               + (f"; {counted(len(wrong), 'fault')}, such as: {wrong[0]}" if wrong else ""))
+
+    # inputs of the used spares
+    wrong = []
+    inputs = 0
+    for name in used:
+        spare = layout.spares[name]
+        if spare.kind in ties:
+            continue
+        for pin, kind in macros[spare.master].pins.items():
+            if kind != "INPUT":
+                continue
+            inputs += 1
+            net = layout.pins.get((name, pin))
+            sources = drivers(layout, macros, net) if net else []
+            if not sources:
+                wrong.append(f"{name}/{pin} is on {net or 'no net'}, which nothing drives")
+            elif any(is_tie(layout, macros, i) for i, _ in sources):
+                wrong.append(f"{name}/{pin} is left on the tie net {net}")
+    report.add("used inputs", not wrong,
+               f"{inputs} inputs of used spares on driven nets, none on a tie cell"
+               + (f"; {counted(len(wrong), 'fault')}, such as: {wrong[0]}" if wrong else ""))
+    return set(used)
+
+
+def check_start(layout, start, report):
+    """A change in metal alone keeps every cell of the start layout, of its cell and at its place."""
+    missing, changed = [], []
+    for name, (master, place) in start.cells.items():
+        if name not in layout.cells:
+            missing.append(name)
+            continue
+        now, where = layout.cells[name]
+        same_place = place is None and where is None or place is not None and where is not None \
+            and place[0] * layout.units == where[0] * start.units and place[1] * layout.units == where[1] * start.units
+        if now != master or not same_place:
+            changed.append(name)
+    report.add("start cells", not missing and not changed,
+               f"{len(start.cells)} cells in the start layout, {len(layout.cells)} in this one"
+               + (f", {len(missing)} missing, such as {missing[0]}" if missing else "")
+               + (f", {len(changed)} of another cell or place, such as {changed[0]}" if changed else ""))
+
+
+def check(spares, layout, macros, targets, report, start=None):
     kinds = {kind: (master, count) for kind, (master, count) in targets["cluster"].items()}
     ties = targets["ties"]
     flop = targets["flop"]
@@ -238,10 +344,16 @@ def check(spares, layout, macros, targets, report):
     report.add("threshold", not other,
                f"every spare cell ends in {suffix}" if not other else f"{counted(len(other), 'cell')} of another threshold, such as {other[0]}")
 
-    # ties
+    # used spares
+    used = check_used(spares, layout, macros, ties, report)
+    free = {name: spare for name, spare in layout.spares.items() if name not in used}
+    if start is not None:
+        check_start(layout, start, report)
+
+    # ties of the free spares
     untied = []
     tie_nets = {}
-    for name, spare in layout.spares.items():
+    for name, spare in free.items():
         if spare.kind in ties or not spare.cluster:
             continue
         for pin, direction in macros[spare.master].pins.items():
@@ -258,10 +370,10 @@ def check(spares, layout, macros, targets, report):
                 untied.append((name, pin, net))
             else:
                 tie_nets.setdefault(drivers[0][0], set()).add(net)
-    inputs = sum(1 for s in layout.spares.values() if s.kind not in ties
+    inputs = sum(1 for s in free.values() if s.kind not in ties
                  for d in macros[s.master].pins.values() if d == "INPUT")
     report.add("inputs tied", not untied,
-               f"{inputs - len(untied)} of {inputs} inputs on a net of their own cluster's tie cell"
+               f"{inputs - len(untied)} of {inputs} inputs of free spares on a net of their own cluster's tie cell"
                + (f", not {untied[0][0]}/{untied[0][1]} on {untied[0][2] or 'no net'}" if untied else ""))
 
     fanout = targets["tie_fanout"]
@@ -276,27 +388,30 @@ def check(spares, layout, macros, targets, report):
                + (f"; {crowded[0]} has {loads[crowded[0]]}" if crowded else ""))
 
     driven = []
-    for name, spare in layout.spares.items():
+    for name, spare in free.items():
         if spare.kind in ties:
             continue
-        for pin, direction in macros[spare.master].pins.items():
-            if direction == "OUTPUT" and (name, pin) in layout.pins:
+        for pin, kind in macros[spare.master].pins.items():
+            if kind == "OUTPUT" and (name, pin) in layout.pins:
                 driven.append(f"{name}/{pin} on {layout.pins[(name, pin)]}")
     report.add("outputs open", not driven,
-               "no output of a spare logic cell is on a net" if not driven else f"{len(driven)} on nets, such as {driven[0]}")
+               "no output of a free spare logic cell is on a net" if not driven
+               else f"{len(driven)} outputs of free spares on nets, such as {driven[0]}")
 
-    flops = [s for s in layout.spares.values() if s.kind == flop]
+    flops = [s for s in free.values() if s.kind == flop]
     pins = targets["flop_pins"]
     cut = {(name, pin) for name, pin, _ in untied}
     loose = [f"{s.name}/{p}" for s in flops for p in pins if (s.name, p) in cut or (s.name, p) not in layout.pins]
-    report.add("flops tied off", bool(flops) and not loose,
-               f"{', '.join(pins)} of {len(flops)} spare flops on tie nets, off the scan chains and the clock tree"
+    report.add("flops tied off", any(s.kind == flop for s in layout.spares.values()) and not loose,
+               f"{', '.join(pins)} of {len(flops)} free spare flops on tie nets, off the scan chains and the clock tree"
                + (f", not {loose[0]}" if loose else ""))
 
-    # reach
+    # reach of the clusters that still hold a free cell of every kind
+    complete = {cluster for cluster, members in clusters.items()
+                if set(kinds) <= {s.kind for s in members if s.name in free}}
     boxes = []
-    for spare in layout.spares.values():
-        if spare.kind in ties or not spare.kind:
+    for spare in free.values():
+        if spare.kind in ties or not spare.kind or spare.cluster not in complete:
             continue
         macro = macros[spare.master]
         boxes.append((spare.x, spare.y, spare.x + macro.width, spare.y + macro.height))
@@ -306,9 +421,10 @@ def check(spares, layout, macros, targets, report):
     reach, step = targets["reach_um"], targets["step_um"]
     worst, where = farthest(layout.rows, boxes, heights.pop(), step, reach)
     report.add("distance", bool(boxes) and worst <= reach,
-               f"the farthest point of the {len(layout.rows)} rows lies {worst:.2f} um (Manhattan) from a spare logic cell, "
+               f"the farthest point of the {len(layout.rows)} rows lies {worst:.2f} um (Manhattan) from a free spare "
+               f"logic cell of the {len(complete)} of {len(clusters)} clusters with a free cell of every kind, "
                f"near ({where[0]:.2f}, {where[1]:.2f}) um, at most {reach} um")
-    return clusters, worst
+    return clusters, worst, used
 
 
 def main():
@@ -317,6 +433,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--targets", default=str(Path(__file__).with_name("targets.toml")))
+    parser.add_argument("--start", help="DEF of the start layout, whose every cell must stay in place")
     args = parser.parse_args()
 
     try:
@@ -325,8 +442,9 @@ def main():
         macros = read_lef(args.lef)
         spares = read_list(args.list_file)
         layout = read_def(args.def_file)
+        start = read_def(args.start) if args.start else None
         report = Report()
-        clusters, worst = check(spares, layout, macros, targets, report)
+        clusters, worst, used = check(spares, layout, macros, targets, report, start)
     except (CheckError, OSError, KeyError, ValueError, StopIteration) as error:
         print(f"FAIL  spare check could not run: {error!r}" if isinstance(error, (KeyError, StopIteration))
               else f"FAIL  spare check could not run: {error}")
@@ -334,8 +452,8 @@ def main():
 
     report.print()
     failed = report.failed()
-    print(f"spares: {len(clusters)} clusters, {len(layout.spares)} cells, farthest point of the rows {worst:.2f} um "
-          f"from a spare logic cell; {len(report.rows) - len(failed)} passed, {len(failed)} failed")
+    print(f"spares: {len(clusters)} clusters, {len(layout.spares)} cells, {len(used)} used, farthest point of the rows "
+          f"{worst:.2f} um from a free spare logic cell; {len(report.rows) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 

@@ -84,7 +84,7 @@ def spare_cluster_gone(text):
     """Delete the spare cluster nearest the north-west corner from a layout or from a spare list."""
     if text.startswith("instance,cell,x_um,y_um,cluster"):
         rows = [line.split(",") for line in text.splitlines()[1:]]
-        placed = [(float(x) - float(y), cluster) for _, _, x, y, cluster in rows]
+        placed = [(float(row[2]) - float(row[3]), row[4]) for row in rows]
     else:
         placed = [(int(x) - int(y), cluster) for cluster, x, y in
                   re.findall(r"^\s*-\s+spare_(\d+)_\S+\s+\S+[^;]*?\+\s*(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", text, re.M)]
@@ -106,10 +106,70 @@ def spare_cluster_gone(text):
     return text
 
 
+SPARE_NAND2 = re.compile(r"^spare_(\d+)_nand2_(\d+)$")
+
+
+def first_free_nand2(names):
+    found = sorted((int(m.group(1)), int(m.group(2)), m.string) for m in map(SPARE_NAND2.match, names) if m)
+    if not found:
+        raise CheckError("no free spare NAND2")
+    return found[0][2]
+
+
+def spare_used_list(text):
+    """List the first free spare NAND2 as used on a net of its own."""
+    lines = text.splitlines()
+    widen = lines[0] == "instance,cell,x_um,y_um,cluster"
+    if widen:
+        lines = [lines[0] + ",use"] + [line + ",free" for line in lines[1:]]
+    rows = [line.split(",") for line in lines[1:]]
+    name = first_free_nand2(row[0] for row in rows if row[5] == "free")
+    return "\n".join([lines[0]] + [",".join(row[:5] + [f"eco_selftest_{name}" if row[0] == name else row[5]])
+                                    for row in rows]) + "\n"
+
+
+def spare_used_def(text, variant):
+    """Connect the first free spare NAND2 into the design, as a change in metal would.
+
+    Its two inputs move from the tie net onto a register's output net, and its output takes one load of that net on a
+    new net. The open variant leaves the output open, and the tied variant leaves the inputs on the tie."""
+    nets = re.search(r"^NETS\s+(\d+)\s*;\n(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        raise CheckError("no NETS section")
+    body = nets.group(2)
+    statements = re.findall(r"^\s*- .*?;\n", body, re.M | re.S)
+    used = {name for statement in statements for name in re.findall(r"\(\s*(spare_\d+_nand2_\d+)\s+Y\s*\)", statement)}
+    spares = re.findall(r"^\s*-\s+(spare_\d+_nand2_\d+)\s", text, re.M)
+    spare = first_free_nand2(set(spares) - used)
+    inputs = [f"( {spare} A )", f"( {spare} B )"]
+    tie = next((st for st in statements if all(pin in st for pin in inputs)), None)
+    if tie is None:
+        raise CheckError(f"{spare} has its inputs on no one net")
+    register = next((st for st in statements if re.search(r"\(\s*\S+\s+QN\s*\)", st)
+                     and not st.split()[1].startswith("spare_") and "spare_" not in st.split("+")[0]
+                     and len(re.findall(r"\(\s*(?!PIN\s)\S+\s+\S+\s*\)", st.split("+")[0])) >= 2), None)
+    if register is None:
+        raise CheckError("no register output net with a load")
+    head = register.split("+")[0]
+    load = next(c for c in re.findall(r"\(\s*\S+\s+\S+\s*\)", head) if not re.search(r"\sQN\s*\)$", c)
+                and not c.startswith("( PIN "))
+    new_tie, new_register, added = tie, register, ""
+    if variant != "tied":
+        for pin in inputs:
+            new_tie = new_tie.replace(pin + " ", "").replace(pin, "")
+        new_register = new_register.replace(head, head.rstrip() + " " + " ".join(inputs) + " ", 1)
+    if variant != "open":
+        new_register = new_register.replace(load + " ", "", 1)
+        added = f"    - eco_selftest_{spare} ( {spare} Y ) {load} + USE SIGNAL ;\n"
+    body = body.replace(tie, new_tie, 1).replace(register, new_register, 1) + added
+    count = int(nets.group(1)) + (1 if added else 0)
+    return text[:nets.start()] + f"NETS {count} ;\n{body}END NETS" + text[nets.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bad copies of a layout or netlist for the self-test.")
     parser.add_argument("fault", choices=["clock-south", "bank-turned", "gate-blocked", "reset-cut", "spare-moved",
-                                                   "spare-cluster-gone"])
+                                          "spare-cluster-gone", "spare-used", "spare-used-open", "spare-used-tied"])
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -126,6 +186,10 @@ def main():
             text = spare_moved(text)
         elif args.fault == "spare-cluster-gone":
             text = spare_cluster_gone(text)
+        elif args.fault == "spare-used" and text.startswith("instance,cell"):
+            text = spare_used_list(text)
+        elif args.fault.startswith("spare-used"):
+            text = spare_used_def(text, args.fault.removeprefix("spare-used").lstrip("-") or "used")
         else:
             text = reset_cut(text)
         with open(args.target, "w") as handle:

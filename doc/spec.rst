@@ -414,8 +414,15 @@ An instance is named ``spare_<cluster>_<kind>_<index>`` (``spare_07_nand2_3``), 
      - placed corner as in the DEF, in um
    * - ``cluster``
      - cluster number, as in the name
+   * - ``use``
+     - ``free``, or for a spare cell that a change in metal has used, the net that its output (``QN`` or ``Y``) drives
 
-``make check-spares`` holds the final layout to the list and to these rules.
+``make check-spares`` holds the final layout to the list and to these rules. Release 1.1's list has no ``use`` column,
+and every spare cell in it is free. On a layout with used spare cells, ``make check-spares-eco2`` also holds each used
+cell's output to its listed net, which must have loads and no other driver, and requires every input of a used cell to
+be on a driven net that no tie cell drives. The tie, open-output and tied-flop rules then apply to the free cells, and
+the 20 um rule counts only the free logic cells of clusters that still hold a free cell of every kind. Every cell of the
+start layout must remain, of its cell and at its place.
 
 Power grid
 ----------

@@ -198,3 +198,34 @@ check-eco-base-selftest: $(ECO_BASE_RUN)/report.json
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["wire_length_um"] += 1; \
 		json.dump(r, open(sys.argv[2], "w"))' $< build/check_eco_base_selftest/report.json
 	@$(call expect_failure,$(call eco_base_check,$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v,build/check_eco_base_selftest/report.json),FAIL  wire_length_um,build/check_eco_base_selftest/check_eco_base.log)
+
+# spare cells of the release 1.2 layout against their list, the used ones on their nets, every start cell kept
+ECO2_SPARE_LIST ?= $(ECO2_FLOW)/spares.csv
+ECO2_SPARE_DEF ?= $(ECO2_FLOW)/final.def
+ECO2_SPARE_START ?= $(ECO_FLOW)/final.def
+ECO2_CHECKS ?= $(ECO2_BUILD)/checks
+ECO2_SPARE_SELFTEST := $(ECO2_CHECKS)/spares_selftest
+
+.PHONY: check-spares-eco2 check-spares-eco2-selftest
+
+eco2_spares_check = $(call spares_check,$(1),$(2)) --start $(ECO2_SPARE_START)
+
+check-spares-eco2: $(ECO2_SPARE_LIST) $(ECO2_SPARE_DEF) $(ECO2_SPARE_START)
+	mkdir -p $(ECO2_CHECKS)
+	@$(call logged,$(call eco2_spares_check,$(ECO2_SPARE_LIST),$(ECO2_SPARE_DEF)),$(ECO2_CHECKS)/spares.log)
+
+# a copy with one more spare NAND2 in use must pass, and the bad copies around it must fail
+check-spares-eco2-selftest: $(ECO2_SPARE_LIST) $(ECO2_SPARE_DEF) $(ECO2_SPARE_START)
+	mkdir -p $(ECO2_SPARE_SELFTEST)
+	python3 -B checks/mutate.py spare-used $(ECO2_SPARE_LIST) $(ECO2_SPARE_SELFTEST)/used.csv
+	for fault in spare-used spare-used-open spare-used-tied spare-cluster-gone; do \
+		python3 -B checks/mutate.py $$fault $(ECO2_SPARE_DEF) $(ECO2_SPARE_SELFTEST)/$$fault.def || exit 1; done
+	python3 -B checks/mutate.py spare-cluster-gone $(ECO2_SPARE_LIST) $(ECO2_SPARE_SELFTEST)/spare-cluster-gone.csv
+	$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used.def) \
+		> $(ECO2_SPARE_SELFTEST)/used.log 2>&1 || { echo "selftest: the copy with a used NAND2 failed, see $(ECO2_SPARE_SELFTEST)/used.log"; exit 1; }
+	@echo "selftest: used passed on its good copy"
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_LIST),$(ECO2_SPARE_SELFTEST)/spare-used.def),FAIL  outputs open,$(ECO2_SPARE_SELFTEST)/listed_free.log)
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used-open.def),FAIL  used outputs,$(ECO2_SPARE_SELFTEST)/output_open.log)
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used-tied.def),FAIL  used inputs,$(ECO2_SPARE_SELFTEST)/inputs_tied.log)
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.csv,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.def),FAIL  start cells,$(ECO2_SPARE_SELFTEST)/start_missing.log)
+	@echo "selftest: 4 failed on their bad inputs, 1 passed on its good copy"
