@@ -25,6 +25,9 @@ order of ``ECO_CHANGES`` in ``eco/eco.mk``.
    * - ``release_1.0.txt``
      - hashes of the release 1.0 final layout and netlist, and the closing run's figures that ``make check-base``
        holds a rebuilt start layout to
+   * - ``release_1.1.txt``
+     - hashes of the release 1.1 final layout and netlist, and the closing run's cells, wire and slack, to which
+       ``make check-eco-base`` holds the rebuilt release 1.1 layout, the start of release 1.2
 
 Changes
 -------
