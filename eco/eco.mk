@@ -69,7 +69,8 @@ $(BASE_RUN)/report.json: $(BUILD)/final.def $(BUILD)/synth.v
 	signoff run signoff/ddu.toml --only placement,slack --out $(BASE_RUN) -j $(HANDOFF_THREADS) > build/signoff_base.log 2>&1; \
 		status=$$?; tail -5 build/signoff_base.log; test $$status -eq 0 || rm -f $@; exit $$status
 
-base_check = python3 -B checks/check_base.py --record eco/release_1.0.txt --files $(1) --report $(2) --figures $(BASE_FIGURES)
+base_check = python3 -B checks/check_base.py --record eco/release_1.0.txt --release 1.0 --files $(1) --report $(2) \
+	--figures $(BASE_FIGURES)
 
 check-base: $(BASE_RUN)/report.json
 	@$(call logged,$(call base_check,$(BUILD)/final.def $(BUILD)/final.v,$<),build/check_base.log)
@@ -135,7 +136,7 @@ ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_CONFIG := signoff/ddu_eco2.toml
 ECO2_PATCHES := $(foreach change,$(ECO2_CHANGES),eco/$(change)/change.patch)
 
-.PHONY: eco2-src eco2-test eco2-test-selftest
+.PHONY: eco2-src eco2-test eco2-test-selftest check-eco-base check-eco-base-selftest
 
 $(ECO2_BUILD)/src.sha: FORCE
 	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(ECO2_PATCHES),$(ECO2_CHANGES))
@@ -268,3 +269,62 @@ runs/eco2_layout.png: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/spares.csv flow/pictur
 		$$(awk -F, 'NR > 1 && $$6 != "free" { printf "--mark %s ff2020 ", $$1 }' $(ECO2_FLOW)/spares.csv) --mark 'spare_*' ff9900
 
 picture-eco2: runs/eco2_layout.png
+# the rebuilt release 1.1 layout held to its record, the start of release 1.2
+ECO_BASE_RUN := build/signoff/eco_base
+ECO_BASE_CHECKS := placement,routing,slack
+ECO_BASE_FIGURES := placed_cells wire_length_um setup_slack_ns hold_slack_ns
+
+# the finish stage's own rule makes them inside the ECO's make, so this one must stay out of it
+ifneq ($(BUILD),$(ECO_FLOW))
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/route.def
+	$(eco_make) $(ECO_FLOW)/final.def
+endif
+
+$(ECO_BASE_RUN)/report.json: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v
+	signoff run $(ECO_CONFIG) --only $(ECO_BASE_CHECKS) --out $(ECO_BASE_RUN) -j $(THREADS) \
+		> build/signoff_eco_base.log 2>&1; status=$$?; tail -5 build/signoff_eco_base.log; test $$status -eq 0 || rm -f $@; \
+		exit $$status
+
+eco_base_check = python3 -B checks/check_base.py --record eco/release_1.1.txt --release 1.1 --files $(1) --report $(2) \
+	--figures $(ECO_BASE_FIGURES)
+
+check-eco-base: $(ECO_BASE_RUN)/report.json
+	@$(call logged,$(call eco_base_check,$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v,$<),build/check_eco_base.log)
+
+# the check shown failing on a report whose wire is 1 um longer
+check-eco-base-selftest: $(ECO_BASE_RUN)/report.json
+	mkdir -p build/check_eco_base_selftest
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); r["figures"]["wire_length_um"] += 1; \
+		json.dump(r, open(sys.argv[2], "w"))' $< build/check_eco_base_selftest/report.json
+	@$(call expect_failure,$(call eco_base_check,$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v,build/check_eco_base_selftest/report.json),FAIL  wire_length_um,build/check_eco_base_selftest/check_eco_base.log)
+
+# spare cells of the release 1.2 layout against their list, the used ones on their nets, every start cell kept
+ECO2_SPARE_LIST ?= $(ECO2_FLOW)/spares.csv
+ECO2_SPARE_DEF ?= $(ECO2_FLOW)/final.def
+ECO2_SPARE_START ?= $(ECO_FLOW)/final.def
+ECO2_CHECKS ?= $(ECO2_BUILD)/checks
+ECO2_SPARE_SELFTEST := $(ECO2_CHECKS)/spares_selftest
+
+.PHONY: check-spares-eco2 check-spares-eco2-selftest
+
+eco2_spares_check = $(call spares_check,$(1),$(2)) --start $(ECO2_SPARE_START)
+
+check-spares-eco2: $(ECO2_SPARE_LIST) $(ECO2_SPARE_DEF) $(ECO2_SPARE_START)
+	mkdir -p $(ECO2_CHECKS)
+	@$(call logged,$(call eco2_spares_check,$(ECO2_SPARE_LIST),$(ECO2_SPARE_DEF)),$(ECO2_CHECKS)/spares.log)
+
+# a copy with one more spare NAND2 in use must pass, and the bad copies around it must fail
+check-spares-eco2-selftest: $(ECO2_SPARE_LIST) $(ECO2_SPARE_DEF) $(ECO2_SPARE_START)
+	mkdir -p $(ECO2_SPARE_SELFTEST)
+	python3 -B checks/mutate.py spare-used $(ECO2_SPARE_LIST) $(ECO2_SPARE_SELFTEST)/used.csv
+	for fault in spare-used spare-used-open spare-used-tied spare-cluster-gone; do \
+		python3 -B checks/mutate.py $$fault $(ECO2_SPARE_DEF) $(ECO2_SPARE_SELFTEST)/$$fault.def || exit 1; done
+	python3 -B checks/mutate.py spare-cluster-gone $(ECO2_SPARE_LIST) $(ECO2_SPARE_SELFTEST)/spare-cluster-gone.csv
+	$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used.def) \
+		> $(ECO2_SPARE_SELFTEST)/used.log 2>&1 || { echo "selftest: the copy with a used NAND2 failed, see $(ECO2_SPARE_SELFTEST)/used.log"; exit 1; }
+	@echo "selftest: used passed on its good copy"
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_LIST),$(ECO2_SPARE_SELFTEST)/spare-used.def),FAIL  outputs open,$(ECO2_SPARE_SELFTEST)/listed_free.log)
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used-open.def),FAIL  used outputs,$(ECO2_SPARE_SELFTEST)/output_open.log)
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used-tied.def),FAIL  used inputs,$(ECO2_SPARE_SELFTEST)/inputs_tied.log)
+	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.csv,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.def),FAIL  start cells,$(ECO2_SPARE_SELFTEST)/start_missing.log)
+	@echo "selftest: 4 failed on their bad inputs, 1 passed on its good copy"
