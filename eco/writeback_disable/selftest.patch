@@ -50,7 +50,7 @@
    logic [6:0]  counted;
 +  int          bad_input;
 +
-+  // bad inputs 1, 2, 3 and 8 for the CTRL bit 2 tests
++  // bad inputs 1, 2, 3, 8 and 9 for the CTRL bit 2 tests
 +  initial if (!$value$plusargs("bad_input=%d", bad_input)) bad_input = 0;
  
    // one access for each request level, never in the cycle after rst_n
@@ -66,13 +66,13 @@
 +    end
 +  end
 +
-+  // 1: kept by rst_n, 2: cleared by ctl_rst_n as well, 8: cleared by rst_n alone
++  // 1: kept by rst_n, 2: cleared by ctl_rst_n as well, 8: cleared by rst_n alone, 9: written by every register write
 +  always_ff @(posedge clk) begin
 +    if (!rst_n && bad_input != 1) begin
 +      writeback_disable <= 1'b0;
 +    end else if (!ctl_rst_n && bad_input == 2) begin
 +      writeback_disable <= 1'b0;
-+    end else if (write && access_address == 10'h000) begin
++    end else if (write && (access_address == 10'h000 || bad_input == 9)) begin
 +      writeback_disable <= access_wdata[2] || (bad_input == 8 && writeback_disable);
      end
    end

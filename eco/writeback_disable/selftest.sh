@@ -90,6 +90,8 @@ expect faults "+test=disable_planes +bad_input=7" ignored \
 expect faults "+test=random +seed=1 +bad_input=7" ignored_random "whose expansion took no tracker entry"
 expect faults "+test=disable_cleared +bad_input=8" kept_when_cleared \
   "expanded after bit 2 was cleared: tile [0-9a-f]* is still planes in memory"
+expect faults "+test=disable_register +bad_input=9" every_write \
+  "CTRL after writes with bit 2 clear to other registers: register 000 reads 00000001, expected 00000005"
 
-echo "selftest: $failures of 14 wrong"
+echo "selftest: $failures of 15 wrong"
 [ "$failures" -eq 0 ]
