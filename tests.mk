@@ -48,14 +48,16 @@ $(ECO_SELFTEST)/in/final.v: $$(ECO_FLOW)/final.v checks/proof_netlist.py
 	mkdir -p $(@D)
 	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --invert-data 'u_regs.u_rdata.q[3]' --out $@
 
-$(ECO2_PROOF)/in/final.v: $$(ECO2_FLOW)/final.v checks/proof_netlist.py
+# the spare flop that became CTRL bit 2 takes the register's name here
+$(ECO2_PROOF)/in/final.v: $$(ECO2_FLOW)/final.v $$(ECO2_FLOW)/register.txt checks/proof_netlist.py
 	mkdir -p $(@D)
-	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --out $@
+	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --rename $$(cat $(ECO2_FLOW)/register.txt) --out $@
 
 # release 1.2's netlist with the read value register's bit 2 input inverted, so that every read shows bit 2 wrong
-$(ECO2_SELFTEST)/in/final.v: $$(ECO2_FLOW)/final.v checks/proof_netlist.py
+$(ECO2_SELFTEST)/in/final.v: $$(ECO2_FLOW)/final.v $$(ECO2_FLOW)/register.txt checks/proof_netlist.py
 	mkdir -p $(@D)
-	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --invert-data 'u_regs.u_rdata.q[2]' --out $@
+	python3 -B checks/proof_netlist.py $< --top $(TOP) --remove-port scan_out --rename $$(cat $(ECO2_FLOW)/register.txt) \
+		--invert-data 'u_regs.u_rdata.q[2]' --out $@
 
 # equivalence of release 1.0's final netlist with the RTL
 final-equivalence: $(GATE_PROOF)/job.yaml $(FINAL_PROOF)/job.yaml

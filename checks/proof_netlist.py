@@ -46,6 +46,15 @@ def invert_data(text, register, inverter):
     return changed[:start] + "\n wire selftest_inverted;" + changed[start:]
 
 
+def rename_instance(text, old, new):
+    # a spare cell that became a register keeps its layout name, so the proof copy takes the register's name
+    pattern = re.compile(r"^(\s*\w+\s+)\\?" + re.escape(old) + r"(\s+\()", re.M)
+    text, count = pattern.subn(lambda match: f"{match.group(1)}\\{new} {match.group(2).lstrip()}", text)
+    if count != 1:
+        raise ValueError(f"{count} instances named {old}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a flat netlist for an equivalence proof.")
     parser.add_argument("netlist")
@@ -53,6 +62,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
     parser.add_argument("--invert-data", metavar="REGISTER", help="put an inverter in front of the register's D pin")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--rename", nargs=2, metavar=("INSTANCE", "REGISTER"), help="give an instance a register's name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -63,6 +73,8 @@ def main():
             raise ValueError("not a flat netlist of one module")
         if args.remove_port:
             text = remove_ports(text, args.top, args.remove_port)
+        if args.rename:
+            text = rename_instance(text, *args.rename)
         if args.invert_data:
             text = invert_data(text, args.invert_data, args.inverter)
     except ValueError as error:

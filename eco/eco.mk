@@ -186,7 +186,7 @@ $(ECO2_FLOW)/eco.sha: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/spar
 	@$(call stamp,$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/spares.csv $(ECO2_PATCH) $(ECO2_SCRIPTS) \
 		$(TECH_FILES),$(ECO2_CHANGES))
 
-$(ECO2_FLOW)/route.def $(ECO2_FLOW)/spares.csv &: $(ECO2_FLOW)/eco.sha
+$(ECO2_FLOW)/route.def $(ECO2_FLOW)/spares.csv $(ECO2_FLOW)/register.txt $(ECO2_FLOW)/plan.tcl &: $(ECO2_FLOW)/eco.sha
 	rm -rf $(ECO2_FLOW)/scratch && mkdir -p $(ECO2_FLOW)/scratch
 	python3 -B flow/eco_points.py --netlist $(ECO_FLOW)/final.v --def $(ECO_FLOW)/final.def --spares $(ECO_FLOW)/spares.csv \
 		--patch $(ECO2_PATCH) --change writeback_disable --liberty $(KIT)/lib/NLDM --lef $(CELL_LEFS) $(MACRO_LEFS) \

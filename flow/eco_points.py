@@ -548,6 +548,7 @@ def plan(args):
         "new_nets": sorted({n for _, _, n in connections if n.startswith(change)} | {m[3] for m in moves}),
         "chain": {"index": chain_index, "length": shortest, "after": first, "before": second},
         "clock_leaf": leaf,
+        "register": {"instance": flop["instance"], "name": register["rtl"] + "$_DFF_P_"},
         "dead": dead,
     }
 
@@ -583,6 +584,9 @@ def main():
     pins += [f"{gate['instance']}/{pin}" for gate in result["gates"] if gate["cell"].startswith("SDF") for pin in ("D", "SI")]
     pins += [f"{move[0]}/{move[1]}" for move in result["moves"]]
     Path(args.out).with_suffix(".tcl").write_text("set changed_pins {\n" + "\n".join(f"    {{{p}}}" for p in pins) + "\n}\n")
+
+    # the spare flop and the register that it becomes
+    Path(args.out).with_name("register.txt").write_text(f"{result['register']['instance']} {result['register']['name']}\n")
 
     # the spare list with each spare's use: free, or the net that its output drives
     used = {gate["instance"]: gate["net"] for gate in result["gates"]}

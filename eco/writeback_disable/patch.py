@@ -52,4 +52,4 @@ GATES = [
 NEAR = {"read": ("read_bit", 25.0), "read_out": ("read_bit", 25.0), "pin": ("pin_free_n", 20.0)}
 
 # the register sits beside the lookup's pin decision and joins a scan chain there
-REGISTER = {"gate": "register", "near": "pin_free", "reach_um": 25.0}
+REGISTER = {"gate": "register", "near": "pin_free", "reach_um": 25.0, "rtl": "u_regs.writeback_disable"}
