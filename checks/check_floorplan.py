@@ -180,7 +180,10 @@ def check_layers(layout, targets, settings, report):
                     found.append((path, first, last))
         for match in re.finditer(r"\b(MIN|MAX)_ROUTING_LAYER\b\s*\??=\s*(\S+)", text):
             found.append((path, match.group(2), high) if match.group(1) == "MIN" else (path, low, match.group(2)))
-    wrong = [f for f in found if (f[1], f[2]) != (low, high)]
+    # a metal-only change keeps M5 to M7, so its scratch session routes signals up to M4 only
+    metal_only = targets["routing"].get("metal_only", {})
+    expected = {path: tuple(metal_only["signal_layers"]) for path in metal_only.get("settings", [])}
+    wrong = [f for f in found if (f[1], f[2]) != expected.get(str(f[0]), (low, high))]
     report.add("routing layers", bool(found) and not wrong,
                (f"{len(found)} settings, " if found else "no routing layer setting found, ")
                + (f"wrong: {wrong[0][0]} {wrong[0][1]}-{wrong[0][2]}" if wrong else f"signals on {low}-{high}"))
@@ -195,8 +198,10 @@ def check_layers(layout, targets, settings, report):
 def check_scan(layout, macros, targets, report, spares):
     scan = targets["scan"]
     design = layout.design
-    spare = {name for name in design.instances if spares and matches(name, [spares])}
     tracer, chains = trace_chains(design, macros, scan["chains"], scan["clock_ports"])
+    # a spare flop that a change has put on a chain is a scan flop like any other
+    on_chains = {flop for c in chains for flop in c.flops}
+    spare = {name for name in design.instances if spares and matches(name, [spares]) and name not in on_chains}
     problems = [f"chain {c.index}: {p}" for c in chains for p in c.problems]
     report.add("chains traced", not problems, f"{len(chains)} chains" + (f", {problems[0]}" if problems else ""))
 
