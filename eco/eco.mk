@@ -218,7 +218,7 @@ eco2_make = $(MAKE) BUILD=$(ECO2_FLOW) SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_RUN
 		$(wildcard constraints/*.sdc) $(wildcard $(ECO2_SRC)/rtl/*.sv $(ECO2_SRC)/tb/*.sv sim/*.sv) \
 		$(TECH)/asap7_tech_7m.lef $(TECH)/rcx_patterns_7m.rules"
 
-.PHONY: eco2-route eco2-views eco2-checks eco2-signoff picture-eco2
+.PHONY: eco2-route eco2-views eco2-checks eco2-timing picture-eco2 signoff
 
 eco2-views: $(ECO2_FLOW)/route.def
 	$(eco2_make) views
