@@ -55,7 +55,7 @@ $(ECO_FLOW)/eco.sha: $(BUILD)/final.def $(BUILD)/final.spef $(ECO_CONES) FORCE
 		$(TECH_FILES),$(ECO_CHANGES))
 
 $(ECO_FLOW)/route.def $(ECO_FLOW)/spares.csv &: $(ECO_FLOW)/eco.sha
-	FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_BASE=$(BUILD)/final.odb FLOW_ECO_BASE_SPEF=$(BUILD)/final.spef \
+	FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_MODE=cones FLOW_ECO_BASE=$(BUILD)/final.odb FLOW_ECO_BASE_SPEF=$(BUILD)/final.spef \
 		FLOW_ECO_CHANGES="$(ECO_CHANGES)" FLOW_ECO_CONES="$(ECO_CONES)" $(call layout,flow/eco.tcl,$(ECO_FLOW)/eco.log)
 	grep "^eco:" $(ECO_FLOW)/eco.log | grep -v "placed\|removed "
 
@@ -175,11 +175,11 @@ $(ECO2_FLOW)/synth.v: $(ECO2_FLOW)/synth.sha
 
 eco2-synth: $(ECO2_FLOW)/synth.v
 
-# the metal-only patch on the release 1.1 layout
+# the ECO stage in its metal mode, on the release 1.1 layout
 # the plan finds the start nets and the spares, the wiring step cuts the moved pins' wiring back, a scratch
-# session routes the new branches up to M4 with every other net held, and the last session checks the result
+# session routes the new branches up to M4 with every other net held, and the stage checks and saves the result
 ECO2_PATCH := eco/writeback_disable/patch.py
-ECO2_SCRIPTS := flow/eco_points.py flow/eco_netlist.py flow/eco_wires.py flow/eco_scratch.tcl flow/eco_metal.tcl \
+ECO2_SCRIPTS := flow/eco_points.py flow/eco_netlist.py flow/eco_wires.py flow/eco_scratch.tcl flow/eco.tcl flow/spares.tcl \
 	flow/setup.tcl tools/hooks.tcl tools/tools.mk checks/layout.py
 
 $(ECO2_FLOW)/eco.sha: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/spares.csv FORCE
@@ -201,7 +201,8 @@ $(ECO2_FLOW)/route.def $(ECO2_FLOW)/spares.csv $(ECO2_FLOW)/register.txt $(ECO2_
 	python3 -B flow/eco_wires.py splice --def $(ECO2_FLOW)/patched.def --routed $(ECO2_FLOW)/scratch/routed.def \
 		--tech-lef $(TECH)/asap7_tech_7m.lef --report $(ECO2_FLOW)/wires.json --out $(ECO2_FLOW)/spliced.def \
 		> $(ECO2_FLOW)/splice.log 2>&1 || { tail -5 $(ECO2_FLOW)/splice.log; exit 1; }
-	FLOW_BUILD=$(ECO2_FLOW) FLOW_ECO_SPLICED=$(ECO2_FLOW)/spliced.def $(call layout,flow/eco_metal.tcl,$(ECO2_FLOW)/eco.log)
+	FLOW_BUILD=$(ECO2_FLOW) FLOW_ECO_MODE=metal FLOW_ECO_SPLICED=$(ECO2_FLOW)/spliced.def \
+		$(call layout,flow/eco.tcl,$(ECO2_FLOW)/eco.log)
 	cat $(ECO2_FLOW)/points.log $(ECO2_FLOW)/wires.log
 	grep "^eco" $(ECO2_FLOW)/scratch.log $(ECO2_FLOW)/eco.log
 
@@ -259,7 +260,7 @@ signoff:
 	$(MAKE) $(BUILD)/final.def $(BUILD)/final.spef $(ECO_FLOW)/synth.v $(ECO2_FLOW)/synth.v
 	$(MAKE) -j 2 check-base eco-views
 	$(MAKE) check-eco-base
-	$(MAKE) eco2-views eco2-timing
+	$(MAKE) eco2-views eco2-timing eco-timing
 	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_RUN) -j $(THREADS) > build/signoff_eco2.log 2>&1; \
 		status=$$?; tail -40 build/signoff_eco2.log; $(MAKE) eco2-checks || status=1; exit $$status
 
@@ -328,3 +329,22 @@ check-spares-eco2-selftest: $(ECO2_SPARE_LIST) $(ECO2_SPARE_DEF) $(ECO2_SPARE_ST
 	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used-tied.def),FAIL  used inputs,$(ECO2_SPARE_SELFTEST)/inputs_tied.log)
 	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.csv,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.def),FAIL  start cells,$(ECO2_SPARE_SELFTEST)/start_missing.log)
 	@echo "selftest: 4 failed on their bad inputs, 1 passed on its good copy"
+
+# release 1.1's setup and hold through the changed register's input, at both ends on the flow's extraction
+ECO_TIMING := $(ECO_FLOW)/timing.log
+
+$(ECO_FLOW)/changed_pins.tcl: eco/writeback_pending/registers.txt
+	grep -v '^#' $< | sed -e 's/.*/    {&$$_DFF_P_\/D}/' -e '1i set changed_pins {' -e '$$a }' > $@
+
+$(ECO_TIMING): $(ECO_FLOW)/final.spef $(BUILD)/final.spef $(ECO_FLOW)/changed_pins.tcl flow/eco_timing.tcl
+	FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_PINS=$(ECO_FLOW)/changed_pins.tcl FLOW_ECO_TIMING_STAGE=start \
+		FLOW_ECO_TIMING_LAYOUT=$(BUILD)/final.odb FLOW_ECO_TIMING_SPEF=$(BUILD)/final.spef \
+		$(call layout,flow/eco_timing.tcl,$(ECO_FLOW)/timing_start.log)
+	FLOW_BUILD=$(ECO_FLOW) FLOW_ECO_PINS=$(ECO_FLOW)/changed_pins.tcl FLOW_ECO_TIMING_STAGE=end \
+		FLOW_ECO_TIMING_LAYOUT=$(ECO_FLOW)/final.odb FLOW_ECO_TIMING_SPEF=$(ECO_FLOW)/final.spef \
+		$(call layout,flow/eco_timing.tcl,$(ECO_FLOW)/timing_end.log)
+	grep -h "^eco_timing" $(ECO_FLOW)/timing_start.log $(ECO_FLOW)/timing_end.log > $@
+	cat $@
+
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING)
