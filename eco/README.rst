@@ -15,7 +15,10 @@ order of ``ECO_CHANGES`` (release 1.1) or ``ECO2_CHANGES`` (release 1.2) in ``ec
    * - ``CHANGE/change.patch``
      - unified diff of the RTL and the testbench against the sources with the earlier changes applied
    * - ``CHANGE/registers.txt``
-     - the registers whose next state the change alters, by their RTL names
+     - for a cone copy, the registers whose next state the change alters, by their RTL names
+   * - ``CHANGE/patch.py``
+     - for a patch at the point of change, the start nets that the new logic reads, the pins that move and the new
+       gates on spare cell types
    * - ``CHANGE/README.rst``
      - the change, its tests and the bad inputs that each test was seen to fail on
    * - ``CHANGE/selftest.patch``, ``CHANGE/selftest.sh``
@@ -91,18 +94,32 @@ Patch at the point of change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The patch starts from the release 1.1 layout. No cell is added, removed, moved or resized, fill included, and only
-M1 to M4 and V1 to V3 change.
+M1 to M4 and V1 to V3 change. The change's ``patch.py`` names the start nets that the new logic reads, the start
+pins that move to new nets, and the new gates on spare cell types, and ``make eco2-route`` runs these steps:
 
-1. The nets that the changed logic reads and the net that it replaces are found in the start netlist, by name where
-   synthesis kept one. Otherwise the start net is the one whose function equals that of the changed netlist's net,
-   as proved by the equivalence proof and not by simulation alone.
-2. The new logic is mapped onto the spare cell types, and each new gate takes a free spare of its type, chosen by
-   total wire. Start gates that the patch leaves driving nothing stay in place and are listed.
-3. Only the new branches are routed, with M4 as their top layer, in a scratch session from a DEF in which every other
-   net is held as special wiring. Their wiring is then spliced into the patched DEF, so every other wire, every shape
-   on M5 to M7 and V4 to V6, and fill stay as they are.
-4. The stage reports each spare used with its cluster and the net that it serves, and setup and hold at every
-   changed endpoint.
+1. ``flow/eco_points.py`` finds each start net in the release 1.1 netlist: a register's pin or a port by name, and
+   an unnamed net by its function, evaluated from the registers on 1,024 random patterns biased so that the
+   function is neither rare nor common. The patterns only choose the net. ``make eco2-equivalence`` then proves the
+   patched netlist equal to the changed RTL for every input sequence. Start gates that the patch leaves driving
+   nothing stay in place and are listed.
+2. The same script gives each new gate the free spare of its type with the least total wire, within the distances
+   that ``patch.py`` sets for gates on a binding path. The register takes a spare flop beside the lookup, joins a
+   chain of the shortest length between two ``clk`` flops, and takes the ungated leaf of the flop before it, so
+   that it sees every edge and the shift path into it has no skew. New nets that reach farther than 20 um get spare
+   buffers. The spare list with each spare's use goes to ``spares.csv``.
+3. ``flow/eco_wires.py`` moves the pins in the DEF. The wiring of each moved pin is taken back to the rest of its
+   net on M1 to M4 and V1 to V3. Where the rest of a net lies on M5 to M7, it stays, and a stub that no longer
+   reaches a pin is reported. A changed net that lies wholly on M1 to M4 loses its wiring and is routed again.
+4. ``flow/eco_scratch.tcl`` routes the branches with M4 as the top layer, in a scratch session from the patched DEF
+   in which every other net is special wiring. A start net that gains pins is joined at its segment on M2 to M4
+   nearest to them, or at the end of its stub, which that segment stands for as a pin. The routed branches are then
+   spliced into the patched DEF.
+5. ``flow/eco.tcl`` in its metal mode reads the result, checks placement, antennas, the router's rules and the
+   wiring, and saves it as ``route``.
+
+``make eco2-views`` then runs the finish stage and the views with the release 1.0 rules in ``build/eco2/flow``, and
+``make eco2-timing`` reports setup and hold through every changed pin at the start, before routing on placement
+estimates, and at the end, the start and the end on the flow's extraction.
 
 Release 1.1's cone copy re-created an address decode that the start layout already held, and placed ten inverters
 halfway between driver and load at about x = 100 um. The patch at the point of change reads the start layout's own
@@ -111,7 +128,8 @@ spare cells, because ``tracker_free`` reaches the lookup's and the tracker's reg
 
 ``signoff/ddu_eco2.toml`` signs the result off under the name ``ddu_eco2``. Its ``[frozen]`` table starts from the
 release 1.1 final DEF, keeps the base layers, pins, pin order, outline and clock tree and every shape on M5 to M7 and
-V4 to V6, and excepts only the spare flop that becomes the new register.
+V4 to V6, and excepts only the spare flop that becomes the new register. That flop keeps its spare name in the layout,
+so the project's proof gives it the register's name in its own copy of the netlist.
 
 The next change
 ---------------
