@@ -62,7 +62,18 @@ The stage destroyed the wires of the 125 nets whose pins had changed and routed 
 
 The stage's start figures are timed on the start layout's SPEF, which is sign-off's extraction, and its end figures on
 the layout tool's own extraction, which reads about 7 ps pessimistic in setup (``spef_gap.rst``). Sign-off's figures
-below compare like with like.
+below compare like with like. ``make eco-timing`` (commit ``1c82ee3``, on the build of this closing run) times both
+ends on the flow's extraction, ``flow/parasitics.tcl``, which equals sign-off's:
+
+.. code-block:: text
+
+   eco_timing: start worst setup SS 33.4 ps, hold FF 15.5 ps
+   eco_timing: start u_regs.u_rdata.q[3]$_DFF_P_/D setup SS 265.6 ps to u_regs.u_rdata.q[3]$_DFF_P_/D hold FF 78.5 ps ...
+   eco_timing: end worst setup SS 33.2 ps, hold FF 15.5 ps
+   eco_timing: end u_regs.u_rdata.q[3]$_DFF_P_/D setup SS 204.6 ps to u_regs.u_rdata.q[3]$_DFF_P_/D hold FF 79.3 ps ...
+
+On one extraction the ECO cost 0.2 ps of worst setup slack, not 6.6 ps, and 61 ps at the changed register's input,
+where the new cone is longer than release 1.0's bit 3 logic was.
 
 Sign-off
 --------
