@@ -32,7 +32,8 @@ expect_failure = if $(1) > $(3) 2>&1; then echo "selftest: passed a bad input, s
                  grep -q '$(2)' $(3) || { echo "selftest: failed without '$(2)', see $(3)"; exit 1; }; \
                  echo "selftest: $(notdir $(basename $(3))) failed on its bad input: $(2)"
 
-.PHONY: check-floorplan check-scan check-xprop check-xprop-netlist check-selftest check-spares check-spares-selftest
+.PHONY: check-floorplan check-scan check-xprop check-xprop-netlist check-ctrl-bit check-ctrl-bit-netlist check-selftest \
+	check-spares check-spares-selftest
 
 check-floorplan: $(CHECK_PLACED_DEF)
 	mkdir -p $(CHECKS_BUILD)
@@ -57,6 +58,17 @@ check-xprop-netlist: $(CHECK_SYNTH_NETLIST)
 	$(call prepare_sim,xprop,$(CHECKS_BUILD)/xprop_netlist) --netlist $(CHECK_SYNTH_NETLIST)
 	@$(call logged,$(call check_simulate,$(CHECKS_BUILD)/xprop_netlist/files.f,xprop_tb),$(CHECKS_BUILD)/xprop_netlist/sim.log)
 	grep -q '^xprop: pass' $(CHECKS_BUILD)/xprop_netlist/sim.log
+
+# CTRL write, read-back and both resets, from release 1.2
+check-ctrl-bit:
+	$(call prepare_sim,ctrl-bit,$(CHECKS_BUILD)/ctrl_bit) --rtl $(CHECK_RTL)
+	@$(call logged,$(call check_simulate,$(CHECKS_BUILD)/ctrl_bit/files.f,ctrl_bit_tb),$(CHECKS_BUILD)/ctrl_bit/sim.log)
+	grep -q '^ctrl bit: PASS' $(CHECKS_BUILD)/ctrl_bit/sim.log
+
+check-ctrl-bit-netlist: $(CHECK_SYNTH_NETLIST)
+	$(call prepare_sim,ctrl-bit,$(CHECKS_BUILD)/ctrl_bit_netlist) --netlist $(CHECK_SYNTH_NETLIST)
+	@$(call logged,$(call check_simulate,$(CHECKS_BUILD)/ctrl_bit_netlist/files.f,ctrl_bit_tb),$(CHECKS_BUILD)/ctrl_bit_netlist/sim.log)
+	grep -q '^ctrl bit: PASS' $(CHECKS_BUILD)/ctrl_bit_netlist/sim.log
 
 CHECK_SELFTEST = $(CHECKS_BUILD)/selftest
 

@@ -9,6 +9,7 @@ from cell_models import write_models
 from layout import CheckError, read_lef, read_netlist, trace_chains
 
 CHECKS = Path(__file__).resolve().parent
+BENCHES = {"xprop": "xprop_tb.sv", "ctrl-bit": "ctrl_bit_tb.sv"}
 
 
 def module_names(paths):
@@ -45,7 +46,7 @@ def prepare_scan(args, out):
     return files
 
 
-def prepare_reset(args, out):
+def prepare_bench(args, out):
     if args.netlist:
         design = read_netlist(args.netlist, args.top)
         files = netlist_files(args.netlist, design, args, out)
@@ -54,12 +55,12 @@ def prepare_reset(args, out):
             raise CheckError("no RTL given")
         packages_first = sorted(args.rtl, key=lambda path: not path.endswith("_pkg.sv"))
         files = [*args.macro_models, *packages_first]
-    return files + [CHECKS / "xprop_tb.sv"]
+    return files + [CHECKS / BENCHES[args.kind]]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="File lists for the scan shift and reset simulations.")
-    parser.add_argument("kind", choices=["scan", "xprop"])
+    parser = argparse.ArgumentParser(description="File lists for the scan shift, reset and register simulations.")
+    parser.add_argument("kind", choices=["scan", *BENCHES])
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--rtl", nargs="*", default=[])
@@ -78,7 +79,7 @@ def main():
                 raise CheckError("no netlist given")
             files = prepare_scan(args, out)
         else:
-            files = prepare_reset(args, out)
+            files = prepare_bench(args, out)
         for path in files:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
