@@ -226,10 +226,10 @@ eco2-views: $(ECO2_FLOW)/route.def
 	cp $(ECO2_FLOW)/spares.csv $(ECO2_FLOW)/views/ddu_spares.csv
 
 # the project's own checks on the release 1.2 layout
-ECO2_LAYOUT_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
-	check-handoff-sdc-selftest
+ECO2_LAYOUT_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-ctrl-bit-netlist check-gds-selftest \
+	check-handoff-sdc check-handoff-sdc-selftest
 ECO2_OWN_CHECKS := check-base-selftest check-eco-base-selftest check-spares-eco2 check-spares-eco2-selftest \
-	eco2-equivalence eco2-equivalence-selftest
+	check-ctrl-bit-selftest eco2-equivalence eco2-equivalence-selftest
 
 eco2-checks:
 	status=0; $(eco2_make) -k $(ECO2_LAYOUT_CHECKS) || status=1; $(MAKE) -k $(ECO2_OWN_CHECKS) || status=1; exit $$status
@@ -329,6 +329,15 @@ check-spares-eco2-selftest: $(ECO2_SPARE_LIST) $(ECO2_SPARE_DEF) $(ECO2_SPARE_ST
 	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/used.csv,$(ECO2_SPARE_SELFTEST)/spare-used-tied.def),FAIL  used inputs,$(ECO2_SPARE_SELFTEST)/inputs_tied.log)
 	@$(call expect_failure,$(call eco2_spares_check,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.csv,$(ECO2_SPARE_SELFTEST)/spare-cluster-gone.def),FAIL  start cells,$(ECO2_SPARE_SELFTEST)/start_missing.log)
 	@echo "selftest: 4 failed on their bad inputs, 1 passed on its good copy"
+
+# the CTRL bench shown failing on release 1.1's netlist, in which bit 2 reads 0
+CTRL_BIT_SELFTEST := $(ECO2_CHECKS)/ctrl_bit_selftest
+
+.PHONY: check-ctrl-bit-selftest
+
+check-ctrl-bit-selftest: $(ECO_FLOW)/final.v
+	$(call prepare_sim,ctrl-bit,$(CTRL_BIT_SELFTEST)) --netlist $(ECO_FLOW)/final.v
+	@$(call expect_failure,$(call check_simulate,$(CTRL_BIT_SELFTEST)/files.f,ctrl_bit_tb),bit 2 reads 0,$(CTRL_BIT_SELFTEST)/release_1.1.log)
 
 # release 1.1's setup and hold through the changed register's input, at both ends on the flow's extraction
 ECO_TIMING := $(ECO_FLOW)/timing.log
