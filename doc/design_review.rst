@@ -222,8 +222,8 @@ below concern how the change is wired into the layout, and the runs named for th
      - serious
      - The flop takes an ungated ``clk`` leaf with a hold multiplexer in front of D, or the leaf of a clock gate whose enable
        covers exactly the ``CTRL`` writes and every cycle of ``rst_n``.
-     - the bit's write, read-back and reset tests on the ECO netlist in four-state simulation (``make check-xprop-netlist`` on
-       the release 1.2 layout), and sign-off's equiv check of the ECO netlist
+     - the bit's write, read-back and reset tests on the ECO netlist in four-state simulation (``make check-ctrl-bit-netlist``
+       on the release 1.2 layout), and sign-off's equiv check of the ECO netlist
    * - F2
      - Incremental rerouting could not hold M5 to M7. About ten existing nets change pins (the ``clk`` leaf, a scan enable
        branch, the cut chain net, ``tracker_free``, the write decode, read multiplexer bit 2 and the reset term). Destroying and

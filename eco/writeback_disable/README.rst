@@ -139,6 +139,40 @@ ended with 0 of 15 wrong:
      - ``disable_register``
      - CTRL after writes with bit 2 clear to other registers: register 000 reads 00000001, expected 00000005
 
+Netlist
+-------
+
+The bit is made in metal on spare cells, so its flop, clock leaf, reset term and read path are checked on the gate-level
+netlist as well. ``checks/ctrl_bit_tb.sv`` drives the unit over AXI4-Lite in four-state simulation and reads ``CTRL`` after each
+step below. Each read must give the value shown with every bit known and an OKAY response. Each access waits for its
+handshakes, because the readies stay 0 for a cycle or more after either reset, and neither reset falls while an access is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``CTRL`` read
+   * - both resets released, then a write of 0x5
+     - 0x5
+   * - ``rst_n`` pulsed alone
+     - 0x0
+   * - a write of 0x4
+     - 0x4
+   * - ``ctl_rst_n`` pulsed alone
+     - 0x4
+
+``make check-ctrl-bit-netlist`` runs it on ``CHECK_SYNTH_NETLIST``, which ``eco2-checks`` sets to ``build/eco2/flow/final.v``,
+and ``make check-ctrl-bit`` on ``CHECK_RTL``. ``make check-ctrl-bit-selftest`` runs it on release 1.1's final netlist, where it
+must fail with bit 2 reading 0. On the release 1.2 sources and netlist and on release 1.1's netlist the lines were::
+
+   ctrl bit: PASS, CTRL read 0x5, 0x0 after rst_n, 0x4, and 0x4 after ctl_rst_n, every bit known
+   ctrl bit: PASS, CTRL read 0x5, 0x0 after rst_n, 0x4, and 0x4 after ctl_rst_n, every bit known
+   ctrl bit: CTRL after writing 0x5 reads 00000001, expected 00000005
+   ctrl bit:   bit 2 reads 0
+   ctrl bit: FAIL, 3 of 6 accesses wrong
+
+Each netlist run takes about 5 s on four threads, as the reset check does.
+
 Figures
 -------
 
