@@ -90,11 +90,11 @@ def main():
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
-    # the last layer in the list is drawn on top
+    # the last layer in the list is drawn on top, so the first mark given comes last
     fills = {"pin": 0xff3030, "macro": 0x6abf4b, "cell": 0x5a7fa8, "die": 0xffffff}
     for pattern, color in args.mark:
         fills[pattern] = int(color, 16)
-    for kind in kinds:
+    for kind in kinds[:4] + kinds[:3:-1]:
         properties = lay.LayerPropertiesNode()
         properties.source_layer_index = layers[kind]
         properties.fill_color = fills[kind]
