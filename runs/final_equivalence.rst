@@ -101,6 +101,22 @@ reference and stages passed on this netlist in 22 s, with 148 more storage bits 
 selftest's inverted copy of it failed with a difference at ``axil_rdata[3]`` in 129 s. The spare cells need no
 setting of their own in the job.
 
+Release 1.2
+-----------
+
+``make eco2-equivalence`` ran in the release 1.2 closing run (``eco2.rst``), on the final netlist of the metal-only
+ECO (``final.v`` sha256 ``22a9f21094df``, 71,345 cells, the same cells as release 1.1's) against the sources with both
+patches, with the stages of release 1.2's synthesis as hints. The spare flop that became ``CTRL`` bit 2 keeps its
+layout name ``spare_34_dff_0``, so the proof's copy of the netlist gives it the register's name from the stage's
+``register.txt``. The job compared all 2,860 compare points, 1,213 outputs and 645 SRAM pins among them, and proved
+them equal in 17 s on 4 threads, with 15,141 storage bits on the reference side and 15,267 on the netlist side. Its
+selftest, the same netlist with the D pin of ``u_regs.u_rdata.q[2]`` inverted, found a difference and failed after
+104 s:
+
+.. code-block:: text
+
+   selftest: eco2_selftest failed on its bad input at axil_rdata[2]
+
 What stays unchecked
 --------------------
 

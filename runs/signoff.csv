@@ -27,3 +27,17 @@ ddu_eco,setup_slack_ns,0.033358
 ddu_eco,synth_cells,53932
 ddu_eco,timed_endpoints,63368
 ddu_eco,wire_length_um,512378
+ddu_eco2,bench_staged_read_latency_cycles,5
+ddu_eco2,bench_staging_bytes_per_cycle,61.07
+ddu_eco2,cell_area_um2,10926.4
+ddu_eco2,core_area_um2,30382.4
+ddu_eco2,die_area_um2,31196.1
+ddu_eco2,excepted_endpoints,0
+ddu_eco2,exceptions,2
+ddu_eco2,hold_slack_ns,0.015477
+ddu_eco2,period_ns,1
+ddu_eco2,power_mw,58.0187
+ddu_eco2,setup_slack_ns,0.033358
+ddu_eco2,synth_cells,54224
+ddu_eco2,timed_endpoints,63372
+ddu_eco2,wire_length_um,512559
