@@ -251,3 +251,11 @@ below concern how the change is wired into the layout, and the runs named for th
        updated.
      - the scan shift simulation through every chain (``make check-scan``) and the floorplan check's chain rules
        (``make check-floorplan``) on the release 1.2 layout
+
+In the release 1.2 closing run, ``make signoff`` from a clean checkout of commit ``e56cecc`` (``runs/eco2.rst``), every
+run named for F1 to F4 passed: ``make check-ctrl-bit-netlist`` read ``CTRL`` as written and reset on the ECO netlist,
+every bit known, and its selftest failed on release 1.1's netlist; sign-off's equiv and frozen checks passed, the latter
+with 0 changes on M5 to M7 and V4 to V6 and the base layers; the changed pins kept at least +73.3 ps of setup at SS and
++38.0 ps of hold at FF (``make eco2-timing``), and sign-off's slack check passed; the register sits on chain 13, now of
+740 flops, between two ``clk`` flops, on the ungated leaf of the flop before it, and the scan shift simulation and the floorplan check's
+chain rules passed.

@@ -285,7 +285,8 @@ Scan
 ----
 
 The block has full scan in 20 chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted while ``scan_en`` is 1.
-``scan_en`` must be 0 in functional mode. Chains 0 to 3 hold 740 flops and chains 4 to 19 hold 739, 14,784 in all.
+``scan_en`` must be 0 in functional mode. In releases 1.0 and 1.1 chains 0 to 3 hold 740 flops and chains 4 to 19 hold
+739, 14,784 in all.
 Chains 0 to 18 lie on the ``clk`` tree. Chain 19 passes from the ``clk`` tree to the ``ctl_clk`` tree through the
 lockup latch ``scan_lockup_19_0``, a ``DLLx1_ASAP7_75t_R`` on the ``clk`` tree that is transparent while ``clk`` is
 low.
@@ -293,7 +294,10 @@ low.
 In shift mode both clock ports carry the same 100 MHz scan clock with their rising edges aligned, and ``scan_en`` opens
 the clock gates. The shift budgets are those of the table above.
 
-The 148 spare flops of release 1.1 are on no chain, and a change that uses one must stitch it in. The chains are
+The 148 spare flops of release 1.1 are on no chain, and a change that uses one must stitch it in. Release 1.2
+stitches the one that becomes ``CTRL`` bit 2 into chain 13, between ``u_lookup.stage_request[13]`` and
+``u_writeback.u_tile.q[22]``, so that chains 0 to 3 and 13 hold 740 flops, the others 739, and 14,785 in all; the
+other 147 spare flops stay off the chains. The chains are
 stitched after global placement and exist only in the netlist. The RTL ties ``scan_out`` to 0, and no
 separate scan chain description is written. The shift through all 20 chains is simulated on the placed netlist by
 ``make check-scan``. Sign-off compares the routed netlist with synthesis only with ``scan_en`` at 0 and ``scan_out``
@@ -329,15 +333,53 @@ order and outline are unchanged. The spare flop that becomes the register joins 
 is stitched into a chain of 739 flops, between two ``clk`` flops. Only the masks of M1 to M4 and V1 to V3 are cut
 again, and M5 to M7, V4 to V6 and the base layers are those of release 1.1. The views must still be exchanged as a set.
 
-The spare cells that the change uses and those left for later changes are counted in the release 1.2 ECO run record
-(``runs/eco2.rst``).
+Release 1.2 uses 8 of the 1,776 spare cells, in four clusters beside the lookup, the register logic and the read
+value register: the scan flop ``spare_34_dff_0`` (SDFHx1) as the register, two NOR2xp33, two AOI21xp33, one NAND2xp33,
+one INVxp33 and one BUFx2. Left for later changes are 1,620 spare logic cells in all 74 clusters, with their 148 tie
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - used in release 1.2
+     - free
+   * - INVxp33
+     - 1
+     - 295
+   * - BUFx2
+     - 1
+     - 147
+   * - NAND2xp33
+     - 1
+     - 295
+   * - NOR2xp33
+     - 2
+     - 294
+   * - AOI21xp33
+     - 2
+     - 146
+   * - OAI21xp33
+     - 0
+     - 148
+   * - XOR2xp5
+     - 0
+     - 148
+   * - SDFHx1
+     - 1
+     - 147
+
+The spare list ``ddu_spares.csv`` of the release 1.2 views gives each used spare the net that it drives in place of
+``free``, and ``make check-spares-eco2`` holds the list to the layout: the used spares' inputs and outputs on their
+nets, the free ones tied and open, and the 20 um rule on the free logic cells. The release 1.2 ECO run record
+(``runs/eco2.rst``) names the net that each used spare serves.
 
 Hand-off views
 --------------
 
-``make eco-views`` builds the release 1.1 views into ``build/eco/flow/views/`` from a clean checkout, and ``make
-views`` builds those of release 1.0 into ``build/flow/views/``. The two sets hold the same files, and release 1.1
-adds the spare list. The make targets in the table are those of release 1.0. Rebuilding needs the environment given
+``make eco2-views`` builds the release 1.2 views into ``build/eco2/flow/views/`` from a clean checkout, ``make
+eco-views`` those of release 1.1 into ``build/eco/flow/views/``, and ``make views`` those of release 1.0 into
+``build/flow/views/``. The three sets hold the same files, and releases 1.1 and 1.2 add the spare list. The make targets in the table are those of release 1.0. Rebuilding needs the environment given
 in Surfbird-DDU, section Building and testing.
 
 .. list-table::
@@ -386,11 +428,13 @@ in Surfbird-DDU, section Building and testing.
      - ``ddu_ir.rpt``
      - ``make build/flow/views/ddu_ir.rpt``
      - not checked against a limit. The report says how it differs from sign-off's IR check
-   * - spare cells (release 1.1)
+   * - spare cells (releases 1.1 and 1.2)
      - ``ddu_spares.csv``
-     - ``make eco-views``
-     - ``make check-spares``: the list equals the layout's spare cells, ties and open outputs, and every point of the
-       rows is within 20 um of a spare (shown failing by ``make check-spares-selftest``)
+     - ``make eco-views``, ``make eco2-views``
+     - ``make check-spares`` (release 1.1): the list equals the layout's spare cells, ties and open outputs, and every
+       point of the rows is within 20 um of a spare (shown failing by ``make check-spares-selftest``).
+       ``make check-spares-eco2`` (release 1.2) adds the used spares, each on its listed net, and every start cell
+       kept (shown failing by ``make check-spares-eco2-selftest``)
    * - seven-layer technology
      - ``tech7.tcl``, a copy of ``flow/tech7.tcl``, which writes ``build/tech/``
      - ``make tech``
