@@ -220,3 +220,24 @@ and lock not applicable, because the run found no lock file to compare. The cove
 The three survivors are release 1.0's (Surfbird-DDU testbench, Survivors). No mutant of the default draw fell on the changed
 lines, so faults of bit 2 itself are shown by the bad inputs above, which take the forms that a mutant of the new flop, its read
 bit or its gate can take.
+
+
+A second draw of mutants, ``signoff run signoff/ddu_eco2.toml --only mutants --seed 2`` on commit ``e56cecc``, missed the
+bar over all modules: 24 of 30 caught (80%, against 85%), one more proved equivalent, and 17 of 20 in control logic (85%,
+against 70%). Every mutant of that draw in ``ddu_ctl_regs`` and ``ddu_lookup``, the modules that the change touches, was
+caught. The nine survivors are all in release 1.0 logic, and no test has been written for them yet:
+
+.. code-block:: text
+
+   ddu_fetch.sv:125       'meta_fill_done && meta_fill_done_entry == m' stuck at 1, in u_fetch.miss_valid
+   ddu_pkg.sv:69          bit 0 of 'group_first[group]' inverted, in u_tags.lower_pick
+   ddu_meta_cache.sv:162  'phase == SWEEP && advance' stuck at 1, in u_meta.sweep_done
+   ddu_req_queue.sv:89    u_queue.meta_seen stuck at 1
+   ddu_fetch.sv:110       u_tracker.u_candidate.q[23] stuck at 1 in 'miss_line[m] == check_line', in u_fetch.check_pending
+   ddu_tracker.sv:94      'candidate_entry == e' stuck at 0 in 'start && candidate_entry == e', in u_tracker.phase
+   ddu_stage_tags.sv:117  'ready[s] <= 0' stuck at 0, in u_tags.ready (control)
+   ddu_ctl_axil.sv:98     u_axil.down stuck at 0 as the condition of 'if (down)', in u_axil.axil_bvalid (control)
+   ddu_ctl_axil.sv:70     u_axil.channel_free stuck at 1 in 'channel_free && write_pending', in u_axil.start_write (control)
+
+The last one changes the same condition as one of the default draw's survivors (Surfbird-DDU testbench, Survivors). The release is signed off on the default
+draw, which the sign-off command uses; the second draw shows that the bench's margin over the bar depends on the draw.
