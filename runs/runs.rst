@@ -158,6 +158,36 @@ and fill aside. Overflow and DRC wait for routing.
      - 0
      - 10,926
      - ``release_1.1.rst``
+   * - first layout 1.2
+     - ``CTRL`` bit 2 in metal alone on release 1.1, register on the nearest ungated leaf, development build
+     - sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 10,926
+     - ``eco2.rst``
+   * - closing 1.2
+     - ``CTRL`` bit 2 in metal alone on release 1.1's spare cells, ``make signoff`` from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 10,926
+     - ``eco2.rst``
+   * - release 1.2
+     - build of the closing 1.2 run, ``--release``
+     - sign-off, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 10,926
+     - ``release_1.2.rst``
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
@@ -166,5 +196,5 @@ extraction compares the flow's parasitics with sign-off's on the release layout.
 sign-off's or the flow's figures after extraction, with propagated clocks, and the DRC column counts the deck's
 faults of a class that stock blocks do not have.
 
-Equivalence of the final netlists records the proofs of release 1.0's and the ECO's final netlists against their RTL,
+Equivalence of the final netlists records the proofs of release 1.0's and the ECOs' final netlists against their RTL,
 which also cover the registers that the sign-off command's rtl check rests on random cycles.
