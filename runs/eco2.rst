@@ -14,7 +14,8 @@ Start nets
 ----------
 
 ``eco/writeback_disable/patch.py`` names seven start nets. The two register pins and the port were found by name, and
-the three unnamed nets by their function on 1,024 biased random patterns, each matched by exactly one net:
+the three unnamed nets by their function on 1,024 biased random patterns, each matched by exactly one net, and
+``pin_free_n`` as the net that carries the complement of ``pin_free``:
 
 .. code-block:: text
 
@@ -80,7 +81,8 @@ That is 8 spares: one scan flop, two NOR2, two AOI21, one NAND2, one inverter an
 expected 20 to 40. The plan counted buffers every 20 um on the paths from the register logic to the lookup. The
 register logic's gates sit in cluster 33 at x = 168 um and the register in cluster 34 at x = 188 um, 20 um apart, so
 the write enable, data and reset terms needed no buffer and the bit's way back to the read multiplexer one. 1,620 spare
-logic cells, in all 74 clusters, and their 148 tie cells stay free. ``make check-spares-eco2`` checks the used and the free ones against the layout.
+logic cells, in all 74 clusters, and their 148 tie cells stay free. ``make check-spares-eco2`` checks the used and the
+free ones against the layout.
 
 The start gate ``remap7093``, the inverter that drove ``net6949``, drives nothing now and stays placed. Three start
 pins moved:
