@@ -18,7 +18,7 @@ default_goal := $(.DEFAULT_GOAL)
 
 include tools/tests.mk
 
-.PHONY: test equivalence final-equivalence eco-equivalence eco-equivalence-selftest eco2-equivalence \
+.PHONY: test bench-mutants equivalence final-equivalence eco-equivalence eco-equivalence-selftest eco2-equivalence \
 	eco2-equivalence-selftest ci
 
 # testbench and design checks by the sign-off command
@@ -28,6 +28,10 @@ test:
 	signoff run signoff/ddu.toml --only $(TEST_CHECKS) --out $(CI_BUILD)/test -j $(CI_THREADS) > $(CI_BUILD)/test.log 2>&1; \
 		status=$$?; tail -20 $(CI_BUILD)/test.log; test $$status -eq 0 || exit $$status; \
 		tail -1 $(CI_BUILD)/test.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' || { echo "test: no verdict"; exit 1; }
+
+# each survivor of the mutant draws, written by hand into a copy of release 1.2's RTL, fails the test written for it
+bench-mutants:
+	SELFTEST_OUT=$(CI_BUILD)/bench_mutants CI_THREADS=$(CI_THREADS) sh tests/mutants/run.sh
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(GATE_PROOF)/job.yaml $(PLACE_PROOF)/job.yaml
