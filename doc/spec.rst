@@ -275,8 +275,8 @@ Two Murphi models check the ordering before and beside the RTL (``make model``, 
 unit, an L2 that may stall and reorder across lines, and the backend, and fails on a message that a state does not expect. The cycle
 model steps the lookup pipeline edge by edge with the boundary registers, the staging tags with their sector ready bits, the tracker
 and the metadata cache. Both run at two tiles in one metadata line, two slots, two tracker entries and two outstanding requests, and
-check data, ownership, order and progress. They leave out the datapath, credits, registers and the 32-bit epoch arithmetic, and give
-a tile two sectors instead of four, because four did not finish within the five-minute limit. Their counterexamples are testbench
+check data, ownership, order and progress. They leave out the datapath, credits, registers and the 32-bit epoch arithmetic. A tile
+has two sectors in the quick run and four, as in the design, in the full run, which takes about 40 minutes. Their counterexamples are testbench
 tests: ``m1_invalidate_held_fill`` and ``m2_line_read_held`` for the two message orders, and ``o1_same_tile`` and
 ``o2_write_held`` for the two pipeline cases.
 
