@@ -64,13 +64,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=uncontended,slot_replacement_order,track_replacement_order,line_staged_beside_miss",
+      "+test=uncontended,slot_replacement_order,track_replacement_order,line_staged_beside_miss,arb_clear_in_stream",
       "+test=o1_same_tile,meta_fill_wait,cache_fill_pace",
       "+test=o2_write_held,m2_line_read_held,line_reads_held",
       "+test=o4_epoch_withheld",
       "+test=l1_epoch_jump",
       "+test=l3_reset_in_writeback,track_reserve_pairs",
-      "+test=l4_reset_returns,r5_two_resets,reset_in_traffic",
+      "+test=l4_reset_returns,r5_two_resets,reset_in_traffic,arb_stray_return",
       "+test=l5_epoch_after_reset,l5_ctl_reset,r6_axi_in_reset,ctl_axi_reset_outputs,cache_reset_pulse,cache_reset_held_pair",
       "+test=r3_enable_after_reset,control,credit_order,r1_invalidate_drain,m1_invalidate_held_fill,ctl_enable_early,line_invalidate_groups",
       "+test=format",
