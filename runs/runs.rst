@@ -198,3 +198,6 @@ faults of a class that stock blocks do not have.
 
 Equivalence of the final netlists records the proofs of release 1.0's and the ECOs' final netlists against their RTL,
 which also cover the registers that the sign-off command's rtl check rests on random cycles.
+
+``bench_draws.rst`` records six draws of mutants on release 1.2's sources before and after the tests added for their
+survivors, and the protocol models' runs at four sectors. No layout was run for it.

@@ -225,7 +225,7 @@ bit or its gate can take.
 A second draw of mutants, ``signoff run signoff/ddu_eco2.toml --only mutants --seed 2`` on commit ``e56cecc``, missed the
 bar over all modules: 24 of 30 caught (80%, against 85%), one more proved equivalent, and 17 of 20 in control logic (85%,
 against 70%). Every mutant of that draw in ``ddu_ctl_regs`` and ``ddu_lookup``, the modules that the change touches, was
-caught. The nine survivors are all in release 1.0 logic, and no test has been written for them yet:
+caught. The nine survivors are all in release 1.0 logic, and release 1.2's testbench had no test for them:
 
 .. code-block:: text
 
@@ -241,3 +241,5 @@ caught. The nine survivors are all in release 1.0 logic, and no test has been wr
 
 The last one changes the same condition as one of the default draw's survivors (Surfbird-DDU testbench, Survivors). The release is signed off on the default
 draw, which the sign-off command uses; the second draw shows that the bench's margin over the bar depends on the draw.
+Tests for five of the nine were added to the testbench after the release, and with them this draw catches 28 of 30 and
+18 of 20 (Surfbird-DDU testbench, Mutants). The other four are listed there with their reasons.
