@@ -16,13 +16,14 @@ for change in $changes; do
 done
 python3 -B tests/mutants/apply.py --tables tests/mutants/*.toml --src "$out/src" --list "$out/mutants.txt" || exit 1
 
+# without optimisation the build takes about a minute instead of several, and each run stays within seconds
 src=$out/src
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups "$jobs" \
   --output-split-cfuncs 1000 --prefix Vbench --top-module ddu_tb -Mdir "$src/obj" -o bench \
   "$src/rtl/ddu_pkg.sv" $(ls "$src"/rtl/*.sv | grep -v _pkg.sv) sim/*.sv \
   "$src/tb/ddu_ref_pkg.sv" "$src/tb/ddu_port_checks.sv" "$src/tb/ddu_tb.sv" > "$out/build.log" 2>&1 &&
-make -s -C "$src/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$out/build.log" 2>&1 ||
+make -s -C "$src/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O0 OPT_GLOBAL=-O0 >> "$out/build.log" 2>&1 ||
   { tail -20 "$out/build.log"; echo "bench mutants: the bench did not build"; exit 1; }
 
 # the unchanged design passes each run that the table names
