@@ -86,6 +86,34 @@ these checks in the record (``runs/signoff.csv``), did not move: 61.07 bytes per
 was renewed. The twelve runs took 3.5 s of simulation on release 1.0's sources, against 2.3 s before, and 3.7 s on
 release 1.2's.
 
+Sign-off of the release 1.2 layout with the new testbench
+---------------------------------------------------------
+
+The whole sign-off run was repeated on the build of release 1.2's closing run (``runs/eco2.rst``), from a clone of
+commit ``84504cb`` whose release 1.2 sources were made again with the new testbench, ``signoff run
+signoff/ddu_eco2.toml`` without ``--record``, six threads, 33 minutes. Its gate-level runs take the new tests on the
+synthesized and the final netlist:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 438 s
+   PASS  bench        16 of 16 items passed, 558 s
+   PASS  gatesim      24 of 24 items passed, 1446 s
+   PASS  mutants      2 of 2 items passed, 1661 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ddu_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are those of release 1.2's record. On the same build, ``signoff run signoff/ddu.toml`` and
+``signoff/ddu_eco.toml`` with ``--only bench,gatesim`` ran the new tests on release 1.0's and release 1.1's synthesized
+and final netlists:
+
+.. code-block:: text
+
+   ddu       PASS  bench        16 of 16 items passed, 47 s
+             PASS  gatesim      24 of 24 items passed, 369 s
+   ddu_eco   PASS  bench        16 of 16 items passed, 58 s
+             PASS  gatesim      24 of 24 items passed, 378 s
+
 Protocol models at four sectors
 -------------------------------
 
