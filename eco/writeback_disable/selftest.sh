@@ -32,7 +32,7 @@ build() {
     --output-split-cfuncs 1000 --prefix Vbench --top-module ddu_tb -Mdir "$src/obj" -o bench \
     "$src/rtl/ddu_pkg.sv" $(ls "$src"/rtl/*.sv | grep -v _pkg.sv) sim/*.sv \
     "$src/tb/ddu_ref_pkg.sv" "$src/tb/ddu_port_checks.sv" "$src/tb/ddu_tb.sv" > "$src/build.log" 2>&1 &&
-  make -s -C "$src/obj" -f Vbench.mk -j "$half" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$src/build.log" 2>&1
+  make -s -C "$src/obj" -f Vbench.mk -j "$half" OPT_FAST=-O0 OPT_GLOBAL=-O0 >> "$src/build.log" 2>&1
 }
 
 # tree, plusargs, log name, and the message of the failure, or nothing where the run must pass
