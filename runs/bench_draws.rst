@@ -133,3 +133,11 @@ one-hour limit and 14 GiB of address space (rumur 2025.02.02). Both ended with n
 
 The two-sector runs, repeated in the same session, gave the recorded 3,366,598 and 2,553,130 states. ``make model`` now
 runs both sizes.
+
+CI
+--
+
+``.ci/run`` gained ``make bench-mutants``. With the larger testbench the ECO selftests' optimised builds took 716 s and
+508 s in a CI run at commit ``cac6ed4`` (1,993 s in all, 11 passed). Both selftests and ``make bench-mutants`` now build
+without optimisation, with the same results, and CI at commit ``9603a36`` took 843 s with 11 steps passed and none
+failed (test 341 s, bench-mutants 72 s, ECO selftests 81 s and 46 s), in a fresh clone with an empty ``HOME``.
