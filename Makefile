@@ -15,6 +15,12 @@ FUNC_SDC := constraints/ddu_func.sdc
 MACROS := fakeram_256x64 fakeram7_256x34
 THREADS := 8
 SIGNOFF_CONFIG ?= signoff/ddu.toml
+DESIGN ?= design.json
+# clk period in ps, read by the functional constraints; left unset, they take the 1.0 GHz grade's 1000
+CLK_PERIOD_PS ?=
+ifneq ($(CLK_PERIOD_PS),)
+export CLK_PERIOD_PS
+endif
 BUILD := build/flow
 TECH := build/tech
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -25,6 +31,7 @@ include tools/tools.mk
 include checks/checks.mk
 include flow/backend.mk
 include eco/eco.mk
+include flow/grade.mk
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_TECH := $(TECH)
@@ -59,7 +66,7 @@ tech: $(TECH_FILES)
 $(BUILD)/synth.sha: $(TECH_FILES) FORCE
 	@test -n "$(RTL)" || { echo "synthesis: no RTL in rtl/*.sv"; exit 1; }
 	@$(call stamp,$(SYNTH_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(TECH)/asap7_tech_7m.lef $(TECH)/setRC.tcl,\
-		$(TOP) $(PARAMETERS) $(DONT_USE) $(MACROS))
+		$(TOP) $(PARAMETERS) $(DONT_USE) $(MACROS) $(CLK_PERIOD_PS))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sha
 	$(call synthesize,$@,$(PARAMETERS))
@@ -81,7 +88,7 @@ lanes: $(BUILD)/lanes16.v $(BUILD)/lanes12.v
 # floorplan, grid and placement
 $(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
 	@$(call stamp,$(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/south_pins.txt \
-		$(wildcard flow/scan_swap.tcl) tools/tools.mk $(TECH_FILES))
+		$(wildcard flow/scan_swap.tcl) tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
 
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
 	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
@@ -89,7 +96,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
 floorplan: $(BUILD)/floorplan.def
 
 $(BUILD)/pdn.sha: $(BUILD)/floorplan.def FORCE
-	@$(call stamp,$(BUILD)/floorplan.def flow/setup.tcl flow/pdn.tcl signoff/ddu.toml tools/tools.mk)
+	@$(call stamp,$(BUILD)/floorplan.def flow/setup.tcl flow/pdn.tcl $(SIGNOFF_CONFIG) tools/tools.mk)
 
 $(BUILD)/pdn.def: $(BUILD)/pdn.sha
 	$(call layout,flow/pdn.tcl,$(BUILD)/pdn.log)
@@ -99,7 +106,7 @@ pdn: $(BUILD)/pdn.def
 
 $(BUILD)/place.sha: $(BUILD)/pdn.def FORCE
 	@$(call stamp,$(BUILD)/pdn.def $(FUNC_SDC) flow/setup.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl) \
-		tools/tools.mk $(TECH_FILES))
+		tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
 
 $(BUILD)/place.def: $(BUILD)/place.sha
 	$(call layout,flow/place.tcl,$(BUILD)/place.log)
@@ -109,10 +116,10 @@ place: $(BUILD)/place.def
 
 # constraints and taps by the sign-off command, on the placed layout
 $(BUILD)/early.sha: $(BUILD)/place.def FORCE
-	@$(call stamp,$(BUILD)/place.def $(BUILD)/synth.v constraints/*.sdc signoff/*.toml design.json $(TECH_FILES))
+	@$(call stamp,$(BUILD)/place.def $(BUILD)/synth.v constraints/*.sdc signoff/*.toml $(DESIGN) $(TECH_FILES))
 
 $(BUILD)/early/report.json: $(BUILD)/early.sha
-	signoff run signoff/ddu.toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS) > $(BUILD)/early.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS) > $(BUILD)/early.log 2>&1; \
 		status=$$?; tail -30 $(BUILD)/early.log; test $$status -eq 0 || rm -f $@; exit $$status
 
 early: $(BUILD)/early/report.json

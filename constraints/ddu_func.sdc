@@ -1,7 +1,12 @@
 # units: ps and fF, as the cell libraries
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# 1000 ps for the 1.0 GHz grade; the 1.125 GHz grade's build and sign-off set CLK_PERIOD_PS to 888
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # ctl_clk is clk divided by two outside the block, so its rising edges meet clk's and
 # paths between the two domains are timed as ordinary synchronous paths
@@ -62,11 +67,13 @@ set_output_delay {*}$ctl_clk_outside -max 900 $axil_outputs
 set_output_delay {*}$ctl_clk_outside -min 0 $axil_outputs
 
 # resets and scan: half their clock's period
-set_input_delay {*}$clk_outside -max 500 [get_ports rst_n]
+set clk_half [expr {$clk_period / 2}]
+set ctl_clk_half $clk_period
+set_input_delay {*}$clk_outside -max $clk_half [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$ctl_clk_outside -max 1000 [get_ports ctl_rst_n]
+set_input_delay {*}$ctl_clk_outside -max $ctl_clk_half [get_ports ctl_rst_n]
 set_input_delay {*}$ctl_clk_outside -min 0 [get_ports ctl_rst_n]
-set_input_delay {*}$clk_outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$clk_outside -max $clk_half [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$clk_outside -max 500 [get_ports scan_out[*]]
+set_output_delay {*}$clk_outside -max $clk_half [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]

@@ -13,7 +13,7 @@ export FLOW_VIEWS := $(VIEWS)
 
 # clock tree and timing repair
 $(BUILD)/cts.sha: $(BUILD)/place.def FORCE
-	@$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(BACKEND_TCL) flow/cts.tcl tools/tools.mk $(TECH_FILES))
+	@$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(BACKEND_TCL) flow/cts.tcl tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
 
 $(BUILD)/cts.def: $(BUILD)/cts.sha
 	$(call layout,flow/cts.tcl,$(BUILD)/cts.log)
@@ -23,7 +23,7 @@ cts: $(BUILD)/cts.def
 
 # global route, repair, detailed route and fill
 $(BUILD)/route.sha: $(BUILD)/cts.def FORCE
-	@$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(BACKEND_TCL) flow/route.tcl tools/tools.mk $(TECH_FILES))
+	@$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(BACKEND_TCL) flow/route.tcl tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
 
 $(BUILD)/route.def: $(BUILD)/route.sha
 	$(call layout,flow/route.tcl,$(BUILD)/route.log)
@@ -34,7 +34,7 @@ route: $(BUILD)/route.def
 # final layout, netlist, parasitics and abstract
 $(BUILD)/final.sha: $(BUILD)/route.def FORCE
 	@$(call stamp,$(BUILD)/route.def $(FUNC_SDC) $(BACKEND_TCL) flow/finish.tcl flow/south_pins.txt tools/tools.mk \
-		$(TECH_FILES))
+		$(TECH_FILES),$(CLK_PERIOD_PS))
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_physical.v $(VIEWS)/ddu.lef &: $(BUILD)/final.sha
 	$(call layout,flow/finish.tcl,$(BUILD)/final.log)
@@ -69,7 +69,7 @@ gds: $(VIEWS)/ddu.gds
 # timing views, one session a corner
 $(BUILD)/views.sha: $(BUILD)/final.def $(BUILD)/final.spef FORCE
 	@$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef $(FUNC_SDC) $(BACKEND_TCL) flow/views.tcl tools/tools.mk \
-		$(TECH_FILES))
+		$(TECH_FILES),$(CLK_PERIOD_PS))
 
 $(VIEWS)/ddu_%.lib: $(BUILD)/views.sha
 	FLOW_CORNER=$* $(call layout,flow/views.tcl,$(BUILD)/views_$*.log)
@@ -102,7 +102,7 @@ views: $(VIEWS)/ddu.gds $(VIEWS)/ddu.v $(VIEWS)/ddu_physical.v $(VIEWS)/ddu.lef 
 
 # sign-off slack and electrical checks on the final layout
 # the configuration names the placed DEF, so a copy that names the final one is run
-$(BUILD)/signoff_final.toml: signoff/ddu.toml
+$(BUILD)/signoff_final.toml: $(SIGNOFF_CONFIG)
 	sed 's|^def = .*|def = "$(BUILD)/final.def"|' $< > $@
 	grep -q '^def = "$(BUILD)/final.def"' $@
 
