@@ -1,0 +1,34 @@
+# the 1.125 GHz speed grade: its own sources in rtl_1125/, the release 1.0 stages in a build folder of its own
+GRADE_BUILD := build/g1125
+GRADE_FLOW := $(GRADE_BUILD)/flow
+GRADE_PERIOD_PS := 888
+GRADE_CONFIG := signoff/ddu_1125.toml
+GRADE_RTL := $(sort $(wildcard rtl_1125/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl_1125/*.sv)))
+
+grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+	SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN=design_1125.json CHECKS_BUILD=$(GRADE_BUILD)/checks \
+	CHECK_PLACED_DEF=$(GRADE_FLOW)/place.def CHECK_PLACED_DB=$(GRADE_FLOW)/place.odb \
+	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)"
+
+GRADE_STAGES := synth floorplan pdn place early cts route final gds views
+.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-test grade-paths
+
+$(addprefix grade-,$(GRADE_STAGES)): grade-%:
+	$(grade_make) $*
+
+# the speed grade is judged by release 1.2's testbench, which is the locked testbench with both changes' patches
+grade-test: $(ECO2_SRC)/applied
+	mkdir -p $(CI_BUILD)
+	signoff run $(GRADE_CONFIG) --only $(TEST_CHECKS) --out $(CI_BUILD)/grade_test -j $(CI_THREADS) > $(CI_BUILD)/grade_test.log 2>&1; \
+		status=$$?; tail -20 $(CI_BUILD)/grade_test.log; test $$status -eq 0 || exit $$status; \
+		tail -1 $(CI_BUILD)/grade_test.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' || { echo "grade-test: no verdict"; exit 1; }
+
+# worst placed paths at SS, full paths within 5% of the period
+$(GRADE_FLOW)/paths.txt: $(GRADE_FLOW)/place.def flow/path_report.tcl flow/path_summary.py
+	FLOW_BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_REPORT=$(GRADE_FLOW)/paths.rpt FLOW_MARGIN_PS=44 \
+		$(call layout,flow/path_report.tcl,$(GRADE_FLOW)/paths.log)
+	python3 -B flow/path_summary.py $(GRADE_FLOW)/paths.rpt > $@.next
+	mv $@.next $@
+	cat $@
+
+grade-paths: $(GRADE_FLOW)/paths.txt
