@@ -58,9 +58,12 @@ $(GATE_PROOF)/job.yaml: $(GATE_PROOF)/in/ref.v $(GATE_PROOF)/in/cell.v
 	$(call eqcheck_job,$@,ddu_clock_gate,ref.v,cell.v,$(GATE_LIBERTY),clk)
 
 # placed netlist: the RTL as synthesis reads it against the netlist of the placed database
+# PLACE_REFERENCE_RTL can name other sources than the netlist's, to prove two sets of sources equal
+PLACE_REFERENCE_RTL ?= $(SYNTH_RTL)
+
 $(PLACE_PROOF)/in/ref.v: $(BUILD)/synth.v tools/tests.mk
 	mkdir -p $(@D)
-	$(call reference,$@,$(TOP),$(PLACE_LIBERTY),$(SYNTH_RTL),--remove-port scan_out)
+	$(call reference,$@,$(TOP),$(PLACE_LIBERTY),$(PLACE_REFERENCE_RTL),--remove-port scan_out)
 
 # the flow's synthesis again, with tools/stages.tcl in front of its script to write the stages as hints. The
 # netlist must come out as the flow's, byte for byte. private keeps these settings off the prerequisites.
