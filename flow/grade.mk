@@ -11,7 +11,7 @@ grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRAD
 	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)"
 
 GRADE_STAGES := synth floorplan pdn place early cts route final gds views
-.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-test grade-paths
+.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-test grade-paths grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest
 
 $(addprefix grade-,$(GRADE_STAGES)): grade-%:
 	$(grade_make) $*
@@ -32,3 +32,19 @@ $(GRADE_FLOW)/paths.txt: $(GRADE_FLOW)/place.def flow/path_report.tcl flow/path_
 	cat $@
 
 grade-paths: $(GRADE_FLOW)/paths.txt
+
+# the speed grade's placed netlist against its own sources
+grade-equivalence:
+	$(grade_make) CI_BUILD=$(GRADE_BUILD)/ci equivalence
+
+# the same netlist against release 1.0's sources with both changes' patches, which shows the folded sources equal
+# to the patched ones; it holds only while rtl_1125/ has no change of its own
+grade-fold-equivalence: $(ECO2_SRC)/applied
+	$(grade_make) CI_BUILD=$(GRADE_BUILD)/fold PLACE_REFERENCE_RTL="$(ECO2_SYNTH_RTL)" equivalence
+
+# the same proof against release 1.1's sources, which lack CTRL bit 2, must find the difference
+GRADE_FOLD_SELFTEST := $(GRADE_BUILD)/fold_selftest/equivalence/place
+
+grade-fold-equivalence-selftest: $(ECO_SRC)/applied
+	$(grade_make) CI_BUILD=$(GRADE_BUILD)/fold_selftest PLACE_REFERENCE_RTL="$(ECO_SYNTH_RTL)" $(GRADE_FOLD_SELFTEST)/job.yaml
+	@$(call equivalence_difference,$(GRADE_FOLD_SELFTEST),axil_rdata[2])
