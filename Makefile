@@ -21,6 +21,11 @@ CLK_PERIOD_PS ?=
 ifneq ($(CLK_PERIOD_PS),)
 export CLK_PERIOD_PS
 endif
+# core width and height in um, for another outline than release 1.0's
+FLOW_CORE ?=
+ifneq ($(FLOW_CORE),)
+export FLOW_CORE
+endif
 BUILD := build/flow
 TECH := build/tech
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -88,7 +93,7 @@ lanes: $(BUILD)/lanes16.v $(BUILD)/lanes12.v
 # floorplan, grid and placement
 $(BUILD)/floorplan.sha: $(BUILD)/synth.v FORCE
 	@$(call stamp,$(BUILD)/synth.v $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/south_pins.txt \
-		$(wildcard flow/scan_swap.tcl) tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
+		$(wildcard flow/scan_swap.tcl) tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS) $(FLOW_CORE))
 
 $(BUILD)/floorplan.def: $(BUILD)/floorplan.sha
 	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)

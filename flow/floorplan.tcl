@@ -33,8 +33,12 @@ set db [ord::get_db]
 set flop_area [expr {[um [[$db findMaster DFFHQNx1_ASAP7_75t_R] getWidth]] * $row_height}]
 set scan_flop_area [expr {[um [[$db findMaster SDFHx1_ASAP7_75t_R] getWidth]] * $row_height}]
 # outline fixed at RTL freeze: 50% utilisation at an aspect of 2.2 for the frozen netlist
+# FLOW_CORE gives the speed grade's core, width and height in um, derived the same way from its netlist
 set core_width 255.744
 set core_height 118.80
+if {[info exists ::env(FLOW_CORE)]} {
+    lassign $::env(FLOW_CORE) core_width core_height
+}
 puts [format "floorplan: cells %.0f um2 (%d flops to scan), macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
     $cell_area $flops $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $flops * ($scan_flop_area - $flop_area) + $macro_area) / ($core_width * $core_height)}]]
