@@ -3,18 +3,30 @@ GRADE_BUILD := build/g1125
 GRADE_FLOW := $(GRADE_BUILD)/flow
 GRADE_PERIOD_PS := 888
 GRADE_CONFIG := signoff/ddu_1125.toml
+GRADE_SIGNOFF_RUN ?= build/signoff/ddu_1125
 GRADE_RTL := $(sort $(wildcard rtl_1125/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl_1125/*.sv)))
 
 grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN=design_1125.json CHECKS_BUILD=$(GRADE_BUILD)/checks \
 	CHECK_PLACED_DEF=$(GRADE_FLOW)/place.def CHECK_PLACED_DB=$(GRADE_FLOW)/place.odb \
-	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)"
+	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)" SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN)
 
 GRADE_STAGES := synth floorplan pdn place early cts route final gds views
-.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-test grade-paths grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest
+GRADE_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
+	check-handoff-sdc-selftest
+.PHONY: $(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)) grade-signoff grade-test grade-paths grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest
 
-$(addprefix grade-,$(GRADE_STAGES)): grade-%:
+$(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)): grade-%:
 	$(grade_make) $*
+
+# every stage to the hand-off views, the sign-off command in both modes, then the project's own checks
+GRADE_SIGNOFF_ARGS ?=
+
+grade-signoff: grade-views
+	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_RUN) -j $(THREADS) > $(GRADE_SIGNOFF_RUN).log 2>&1; \
+		status=$$?; tail -40 $(GRADE_SIGNOFF_RUN).log; \
+		$(MAKE) -k $(addprefix grade-,$(GRADE_CHECKS)) || status=1; \
+		exit $$status
 
 # the speed grade is judged by release 1.2's testbench, which is the locked testbench with both changes' patches
 grade-test: $(ECO2_SRC)/applied
