@@ -4,9 +4,11 @@ GRADE_FLOW := $(GRADE_BUILD)/flow
 GRADE_PERIOD_PS := 888
 GRADE_CONFIG := signoff/ddu_1125.toml
 GRADE_SIGNOFF_RUN ?= build/signoff/ddu_1125
+# core at the RTL freeze: 50% starting utilisation at an aspect of about 2.2, derived in the speed grade's outline record
+GRADE_CORE := 260.496 118.80
 GRADE_RTL := $(sort $(wildcard rtl_1125/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl_1125/*.sv)))
 
-grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_CORE="$(GRADE_CORE)" \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN=design_1125.json CHECKS_BUILD=$(GRADE_BUILD)/checks \
 	CHECK_PLACED_DEF=$(GRADE_FLOW)/place.def CHECK_PLACED_DB=$(GRADE_FLOW)/place.odb \
 	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)" SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN)
