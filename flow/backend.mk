@@ -12,8 +12,15 @@ export FLOW_VIEWS := $(VIEWS)
 .PHONY: cts route final gds views signoff-timing picture-route picture-layout check-gds-selftest
 
 # clock tree and timing repair
+# own SRAM clock leaves, which the speed grade sets and release 1.0 never does
+FLOW_SRAM_LEAVES ?=
+ifneq ($(FLOW_SRAM_LEAVES),)
+export FLOW_SRAM_LEAVES
+endif
+
 $(BUILD)/cts.sha: $(BUILD)/place.def FORCE
-	@$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(BACKEND_TCL) flow/cts.tcl tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
+	@$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(BACKEND_TCL) flow/cts.tcl tools/tools.mk $(TECH_FILES),\
+		$(CLK_PERIOD_PS)$(if $(FLOW_SRAM_LEAVES), sram_leaves=$(FLOW_SRAM_LEAVES)))
 
 $(BUILD)/cts.def: $(BUILD)/cts.sha
 	$(call layout,flow/cts.tcl,$(BUILD)/cts.log)

@@ -66,6 +66,88 @@ proc tree_nets {root} {
 }
 
 set sram_clock_cell BUFx6f_ASAP7_75t_R
+
+# SRAM leaves
+# with FLOW_SRAM_LEAVES set, each even bank and any SRAM farther than sram_leaf_reach from a leaf buffer
+# gets a buffer at its pin fed from the nearest pin one buffer above the registers. Such pins are those of
+# leaf buffers and of clock gates that drive leaf buffers, which the tree builder times alike. Every
+# register beside the even banks is behind a lane's clock gate, so their nearest leaf buffer lies 17 to
+# 59 um away. The reach is that of the tree's own leaves, nine in ten of which span at most 19 um.
+set sram_leaves [expr {[info exists ::env(FLOW_SRAM_LEAVES)] && $::env(FLOW_SRAM_LEAVES) ni {"" 0}}]
+set sram_leaf_banks {u_staging.u_bank0.u_ram u_staging.u_bank2.u_ram u_staging.u_bank4.u_ram u_staging.u_bank6.u_ram}
+set sram_leaf_reach 20.0
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_repeater $inst] && ![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc leaf_feed_pins {nets} {
+    set block [ord::get_db_block]
+    set found {}
+    dict for {net_name entry} $nets {
+        lassign $entry inversions
+        if {$inversions % 2} continue
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL" && [drives_registers $out]} { lappend found [list $net_name $iterm buffer] }
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm GCLK] getNet]
+                if {$out eq "NULL"} continue
+                foreach load [$out getITerms] {
+                    if {![$load isInputSignal] || ![is_repeater [$load getInst]]} continue
+                    set next [[[$load getInst] findITerm Y] getNet]
+                    if {$next ne "NULL" && [drives_registers $next]} {
+                        lappend found [list $net_name $iterm gate]
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {$sram_leaves} {
+    foreach name $sram_leaf_banks {
+        if {![dict exists $srams $name]} { error "cts: no SRAM $name to give a leaf" }
+    }
+    dict for {name clock} $srams {
+        set pin [[$block findInst $name] findITerm clk]
+        set box [$pin getBBox]
+        set nearest {}
+        foreach feed [leaf_feed_pins [tree_nets [$block findNet $clock]]] {
+            lassign $feed net_name iterm kind
+            lassign [$iterm getAvgXY] - x y
+            set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+            foreach key [list any $kind] {
+                if {![dict exists $nearest $key] || $distance < [lindex [dict get $nearest $key] 0]} {
+                    dict set nearest $key [list $distance $net_name [[$iterm getInst] getName]]
+                }
+            }
+        }
+        if {![dict exists $nearest any]} { error "cts: no leaf feed of $clock for $name" }
+        set leaf_distance [expr {[dict exists $nearest buffer] ? [um [lindex [dict get $nearest buffer] 0]] : Inf}]
+        if {$name ni $sram_leaf_banks && $leaf_distance <= $sram_leaf_reach} continue
+        lassign [dict get $nearest any] distance net_name tap
+        $pin connect [$block findNet $net_name]
+        insert_buffer -buffer_cell $sram_clock_cell -load_pins [get_pins $name/clk] \
+            -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name sram_leaf -net_name sram_leaf
+        dict unset srams $name
+        puts [format "cts: %s given a leaf of its own on %s, %.1f um from %s, where the nearest leaf buffer is %.1f um away" \
+            $name $net_name [um $distance] $tap $leaf_distance]
+    }
+}
+
 dict for {name clock} $srams {
     set pin [[$block findInst $name] findITerm clk]
     set box [$pin getBBox]
