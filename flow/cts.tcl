@@ -260,4 +260,38 @@ estimate_parasitics -placement
 report_stage cts
 report_scan_en_slew cts
 
+# SRAM clocks against the registers
+# an arrival is taken midway between early and late, as for the registers' mean
+proc rise_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clk arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+if {$sram_leaves} {
+    foreach corner {SS FF} {
+        dict set register_mean $corner [mean_clock_arrival clk $corner]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        set box [$pin getBBox]
+        set own [[$pin getNet] getFirstOutput]
+        lassign [$own getAvgXY] - x y
+        set own_distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+        set input [[$own getInst] findITerm A]
+        set feed [[$input getNet] getFirstOutput]
+        lassign [$input getAvgXY] - x y
+        lassign [$feed getAvgXY] - feed_x feed_y
+        set feed_distance [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+        set offsets [lmap corner {SS FF} {
+            expr {[rise_arrival [$inst getName]/clk $corner] - [dict get $register_mean $corner]}
+        }]
+        puts [format "cts: %s %.1f um from %s, fed by %s %.1f um away, clock %+.1f ps against the registers' mean at SS, %+.1f ps at FF" \
+            [$inst getName] [um $own_distance] [[$own getInst] getName] [[$feed getInst] getName] [um $feed_distance] {*}$offsets]
+    }
+}
+
 save cts
