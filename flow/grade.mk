@@ -5,7 +5,7 @@ GRADE_PERIOD_PS := 888
 GRADE_CONFIG := signoff/ddu_1125.toml
 GRADE_RTL := $(sort $(wildcard rtl_1125/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl_1125/*.sv)))
 
-grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_SRAM_LEAVES=1 \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN=design_1125.json CHECKS_BUILD=$(GRADE_BUILD)/checks \
 	CHECK_PLACED_DEF=$(GRADE_FLOW)/place.def CHECK_PLACED_DB=$(GRADE_FLOW)/place.odb \
 	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)"
