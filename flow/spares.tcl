@@ -471,6 +471,75 @@ proc spares::farthest {{within {}}} {
     return [list [expr {$worst + $pace / 2 + $height / 2}] {*}$where]
 }
 
+# the extra regions with their boxes taken from the layout at hand, for an outline other than release 1.0's:
+# the control cluster between the bank row and the metadata SRAM over the macros' height, the south strip under
+# the macros, and a square of one pitch around the median placed cell of u_regs; halo in um
+proc spares::regions_of_layout {halo} {
+    variable extra
+    variable pitch
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set keep [expr {round($halo * $dbu)}]
+
+    # macro row
+    set bank_east {}
+    set metadata_west {}
+    set low {}
+    set high {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set box [$inst getBBox]
+        if {[$master getName] eq "fakeram7_256x34"} {
+            lappend metadata_west [expr {[$box xMin] - $keep}]
+        } else {
+            lappend bank_east [expr {[$box xMax] + $keep}]
+        }
+        lappend low [expr {[$box yMin] - $keep}]
+        lappend high [expr {[$box yMax] + $keep}]
+    }
+    if {[llength $metadata_west] != 1 || ![llength $bank_east]} {
+        error "spares: found [llength $bank_east] banks and [llength $metadata_west] metadata SRAMs, not a bank row and one"
+    }
+    set bank_east [tcl::mathfunc::max {*}$bank_east]
+    set low [tcl::mathfunc::min {*}$low]
+    set high [tcl::mathfunc::max {*}$high]
+    if {$metadata_west <= $bank_east} {
+        error "spares: the metadata SRAM does not lie east of the bank row"
+    }
+
+    # register logic
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {![string match u_regs.* [$inst getName]] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {![llength $xs]} {
+        error "spares: no placed cell of u_regs"
+    }
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set half [expr {round($pitch * $dbu / 2)}]
+
+    set boxes [dict create \
+        control [list $bank_east $low $metadata_west $high] \
+        south [list [$core xMin] [$core yMin] [$core xMax] $low] \
+        registers [list [expr {max([$core xMin], $x - $half)}] [expr {max([$core yMin], $y - $half)}] \
+            [expr {min([$core xMax], $x + $half)}] [expr {min([$core yMax], $y + $half)}]]]
+    set regions {}
+    foreach {region box count} $extra {
+        if {![dict exists $boxes $region]} {
+            error "spares: no box of the $region region is taken from the layout"
+        }
+        lappend regions $region [lmap value [dict get $boxes $region] { format %.3f [expr {double($value) / $dbu}] }] $count
+    }
+    return $regions
+}
+
 proc spare_cells_add {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
