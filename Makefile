@@ -26,6 +26,11 @@ FLOW_CORE ?=
 ifneq ($(FLOW_CORE),)
 export FLOW_CORE
 endif
+# spare cells laid down in the placement stage, for a build whose later changes are made in metal
+FLOW_SPARES ?=
+ifneq ($(FLOW_SPARES),)
+export FLOW_SPARES
+endif
 BUILD := build/flow
 TECH := build/tech
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -111,11 +116,17 @@ pdn: $(BUILD)/pdn.def
 
 $(BUILD)/place.sha: $(BUILD)/pdn.def FORCE
 	@$(call stamp,$(BUILD)/pdn.def $(FUNC_SDC) flow/setup.tcl flow/place.tcl $(wildcard flow/scan_stitch.tcl) \
-		tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
+		tools/tools.mk $(TECH_FILES) $(if $(FLOW_SPARES),flow/spares.tcl),$(CLK_PERIOD_PS)$(if $(FLOW_SPARES), spares $(FLOW_SPARES)))
 
 $(BUILD)/place.def: $(BUILD)/place.sha
 	$(call layout,flow/place.tcl,$(BUILD)/place.log)
-	grep -E "^(worst slack|wns|tns|place:)" $(BUILD)/place.log
+	grep -E "^(worst slack|wns|tns|place:|spares:)" $(BUILD)/place.log
+
+# the placement stage writes the spare list along with the placed layout
+ifneq ($(FLOW_SPARES),)
+$(BUILD)/spares.csv: $(BUILD)/place.def
+	@test -f $@ || { echo "$@: the placement stage wrote no spare list"; exit 1; }
+endif
 
 place: $(BUILD)/place.def
 

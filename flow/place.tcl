@@ -50,6 +50,21 @@ optimize_mirroring
 check_placement -verbose
 check_macros 1.08
 
+# spare cells, for a build whose later changes are made in metal
+# they go into the free sites of the legal placement and are then held FIRM, which the later detailed
+# placements treat as fixed; the extra regions follow this layout's macros and register logic
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+    source [file join [file dirname [info script]] spares.tcl]
+    set spares::extra [spares::regions_of_layout 1.08]
+    puts "place: spare regions [join [lmap {region box count} $spares::extra { list $region $box }] {, }] um"
+    spare_cells_add
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+    check_placement -verbose
+    spare_cells_write_list [file join $build spares.csv]
+}
+
 # supplies of the cells that placement added
 global_connect
 check_supplies

@@ -72,8 +72,13 @@ proc report_scan_en_slew {stage} {
 }
 
 # every endpoint timed, every register clocked, no loop
+# in a build with spare cells, the spare flops' clock pins are tied low and pass, as long as no other pin is unclocked
 proc check_constraints {} {
     with_output_to_variable found { check_setup -verbose }
+    if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+        set spare_clocks [regsub -all -line {^  spare_\d+_dff_\d+/CLK\n} $found {} found]
+        regsub -line "^Warning: There are $spare_clocks unclocked register/latch pins\\.\n" $found {} found
+    }
     if {[string trim $found] ne ""} {
         puts $found
         error "the constraints leave gaps (check_setup)"
