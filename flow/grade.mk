@@ -5,16 +5,31 @@ GRADE_PERIOD_PS := 888
 GRADE_CONFIG := signoff/ddu_1125.toml
 GRADE_RTL := $(sort $(wildcard rtl_1125/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl_1125/*.sv)))
 
-grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
+grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_SPARES=1 \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN=design_1125.json CHECKS_BUILD=$(GRADE_BUILD)/checks \
 	CHECK_PLACED_DEF=$(GRADE_FLOW)/place.def CHECK_PLACED_DB=$(GRADE_FLOW)/place.odb \
 	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)"
 
-GRADE_STAGES := synth floorplan pdn place early cts route final gds views
-.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-test grade-paths grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest
+GRADE_STAGES := synth floorplan pdn place early cts route final gds
+.PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-views grade-test grade-paths grade-equivalence grade-fold-equivalence \
+	grade-fold-equivalence-selftest grade-check-spares grade-check-spares-selftest
 
 $(addprefix grade-,$(GRADE_STAGES)): grade-%:
 	$(grade_make) $*
+
+# the spare list goes with the views; the power view simulates release 1.2's testbench, as grade-test does
+grade-views: $(ECO2_SRC)/applied
+	$(grade_make) views $(GRADE_FLOW)/spares.csv
+	cp $(GRADE_FLOW)/spares.csv $(GRADE_FLOW)/views/ddu_spares.csv
+
+# spare cells of the final layout against the list that the placement stage wrote
+grade_spares = $(grade_make) SPARE_LIST=$(GRADE_FLOW)/spares.csv SPARE_DEF=$(GRADE_FLOW)/final.def
+
+grade-check-spares:
+	$(grade_spares) check-spares
+
+grade-check-spares-selftest:
+	$(grade_spares) check-spares-selftest
 
 # the speed grade is judged by release 1.2's testbench, which is the locked testbench with both changes' patches
 grade-test: $(ECO2_SRC)/applied
