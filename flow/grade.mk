@@ -9,26 +9,43 @@ GRADE_CORE := 260.496 118.80
 GRADE_RTL := $(sort $(wildcard rtl_1125/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl_1125/*.sv)))
 
 grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_CORE="$(GRADE_CORE)" \
-	FLOW_SRAM_LEAVES=1 \
+	FLOW_SRAM_LEAVES=1 FLOW_SPARES=1 \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN=design_1125.json CHECKS_BUILD=$(GRADE_BUILD)/checks \
 	CHECK_PLACED_DEF=$(GRADE_FLOW)/place.def CHECK_PLACED_DB=$(GRADE_FLOW)/place.odb \
-	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)" SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN)
+	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)" SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) \
+	CHECK_FLOORPLAN_ARGS="--spares 'spare_*'"
 
-GRADE_STAGES := synth floorplan pdn place early cts route final gds views
+GRADE_STAGES := synth floorplan pdn place early cts route final gds
 GRADE_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
 	check-handoff-sdc-selftest
-.PHONY: $(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)) grade-signoff grade-test grade-paths grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest
+.PHONY: $(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)) grade-views grade-signoff grade-test grade-paths \
+	grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest grade-check-spares grade-check-spares-selftest
 
 $(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)): grade-%:
 	$(grade_make) $*
 
+# the spare list goes with the views; the power view simulates release 1.2's testbench, as grade-test does
+grade-views: $(ECO2_SRC)/applied
+	$(grade_make) views $(GRADE_FLOW)/spares.csv
+	cp $(GRADE_FLOW)/spares.csv $(GRADE_FLOW)/views/ddu_spares.csv
+
+# spare cells of the final layout against the list that the placement stage wrote
+grade_spares = $(grade_make) SPARE_LIST=$(GRADE_FLOW)/spares.csv SPARE_DEF=$(GRADE_FLOW)/final.def
+
+grade-check-spares:
+	$(grade_spares) check-spares
+
+grade-check-spares-selftest:
+	$(grade_spares) check-spares-selftest
+
 # every stage to the hand-off views, the sign-off command in both modes, then the project's own checks
 GRADE_SIGNOFF_ARGS ?=
+GRADE_OWN_CHECKS := $(addprefix grade-,$(GRADE_CHECKS)) grade-check-spares grade-check-spares-selftest
 
 grade-signoff: grade-views
 	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_RUN) -j $(THREADS) > $(GRADE_SIGNOFF_RUN).log 2>&1; \
 		status=$$?; tail -40 $(GRADE_SIGNOFF_RUN).log; \
-		$(MAKE) -k $(addprefix grade-,$(GRADE_CHECKS)) || status=1; \
+		$(MAKE) -k $(GRADE_OWN_CHECKS) || status=1; \
 		exit $$status
 
 # the speed grade is judged by release 1.2's testbench, which is the locked testbench with both changes' patches
