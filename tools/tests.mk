@@ -45,6 +45,12 @@ equivalence_difference = ( $(call equivalence,$(1)) ) > $(1).log 2>&1; status=$$
 	grep -qF 'Found difference for PO: $(2) ' $(1)/run.log || { echo "selftest: $(notdir $(1)) found no difference at $(2)"; exit 1; }; \
 	echo "selftest: $(notdir $(1)) failed on its bad input at $(2)"
 
+# proof that must fail with a difference at some output, where which output the tool names first can vary: $(1) folder
+equivalence_any_difference = ( $(call equivalence,$(1)) ) > $(1).log 2>&1; status=$$?; cat $(1).log; \
+	test $$status -eq 1 || { echo "selftest: $(notdir $(1)) ended with exit $$status, not 1"; exit 1; }; \
+	grep -m 1 -oF 'Found difference for PO: ' $(1)/run.log > /dev/null || { echo "selftest: $(notdir $(1)) found no difference at an output"; exit 1; }; \
+	echo "selftest: $(notdir $(1)) failed on its bad input at $$(grep -m 1 -o 'Found difference for PO: [^ ]*' $(1)/run.log | cut -d' ' -f5)"
+
 # clock gate: the RTL's latch model against the kit cell that synthesis reads in its place
 $(GATE_PROOF)/in/ref.v: rtl/ddu_clock_gate.sv tools/tests.mk
 	mkdir -p $(@D)
