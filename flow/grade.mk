@@ -74,9 +74,10 @@ grade-equivalence:
 grade-fold-equivalence: $(ECO2_SRC)/applied
 	$(grade_make) CI_BUILD=$(GRADE_BUILD)/fold PLACE_REFERENCE_RTL="$(ECO2_SYNTH_RTL)" equivalence
 
-# the same proof against release 1.1's sources, which lack CTRL bit 2, must find the difference
+# the same proof against release 1.1's sources, which lack CTRL bit 2, must find a difference; the output that the
+# proof names first varies, since the bit reaches the SRAM pins and the read value alike
 GRADE_FOLD_SELFTEST := $(GRADE_BUILD)/fold_selftest/equivalence/place
 
 grade-fold-equivalence-selftest: $(ECO_SRC)/applied
 	$(grade_make) CI_BUILD=$(GRADE_BUILD)/fold_selftest PLACE_REFERENCE_RTL="$(ECO_SYNTH_RTL)" $(GRADE_FOLD_SELFTEST)/job.yaml
-	@$(call equivalence_difference,$(GRADE_FOLD_SELFTEST),axil_rdata[2])
+	@$(call equivalence_any_difference,$(GRADE_FOLD_SELFTEST))
