@@ -19,7 +19,8 @@ GRADE_STAGES := synth floorplan pdn place early cts route final gds
 GRADE_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
 	check-handoff-sdc-selftest
 .PHONY: $(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)) grade-views grade-signoff grade-test grade-paths \
-	grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest grade-check-spares grade-check-spares-selftest
+	grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest grade-check-spares grade-check-spares-selftest \
+	picture-grade
 
 $(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)): grade-%:
 	$(grade_make) $*
@@ -81,3 +82,9 @@ GRADE_FOLD_SELFTEST := $(GRADE_BUILD)/fold_selftest/equivalence/place
 grade-fold-equivalence-selftest: $(ECO_SRC)/applied
 	$(grade_make) CI_BUILD=$(GRADE_BUILD)/fold_selftest PLACE_REFERENCE_RTL="$(ECO_SYNTH_RTL)" $(GRADE_FOLD_SELFTEST)/job.yaml
 	@$(call equivalence_any_difference,$(GRADE_FOLD_SELFTEST))
+
+# picture of the speed grade's final layout, spare cells in orange
+runs/grade_layout.png: $(GRADE_FLOW)/final.def flow/picture_layout.py
+	python3 flow/picture_layout.py $< $@ --lef $(CELL_LEFS) $(MACRO_LEFS) --width 1200 --mark 'spare_*' ff9900
+
+picture-grade: runs/grade_layout.png
