@@ -259,3 +259,60 @@ with 0 changes on M5 to M7 and V4 to V6 and the base layers; the changed pins ke
 +38.0 ps of hold at FF (``make eco2-timing``), and sign-off's slack check passed; the register sits on chain 13, now of
 740 flops, between two ``clk`` flops, on the ungated leaf of the flop before it, and the scan shift simulation and the floorplan check's
 chain rules passed.
+
+Release 2.0 review
+------------------
+
+The release 2.0 part of the plan, the speed grade ``ddu_1125`` with a ``clk`` period of 0.888 ns, was reviewed once against the
+requirements, the plan, the locked limits and the repository at release 1.2. Throughput with one more lane stage, port budgets,
+SRAM timing, IR drop with the macros' power scaled by the clock, the cell ceiling, SLVT share, crossings, hold and scan shift
+were worked and held. The three faults below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A retiming register on ``rst_n`` keeps ``l2_rd_req_valid``, ``l2_wr_valid``, ``samp_ret_valid`` and the credits up one
+       edge longer than the interface's Reset section allows after a reset in mid-traffic, keeps the AXI4-Lite readies up one
+       ``ctl_clk`` cycle too long, leaves every output unknown for an edge at power-up, and drops an epoch notification in the
+       first cycle after reset, after which write-back and ``INVALIDATE`` can wait for ever.
+     - serious
+     - No register at the port. ``rst_n`` has half the period, 444 ps, and loses 56 ps, and its tree is closed by placement
+       and buffering.
+     - the locked testbench's reset runs on the speed grade's RTL (``make grade-test``) and netlists (sign-off's gatesim
+       check), the four-state simulation after reset (``make grade-check-xprop``, ``grade-check-xprop-netlist``), and
+       sign-off's slack check on the ``rst_n`` paths
+   * - G2
+     - Release 1.0 placed at 52.6% on its outline, and the floorplan check holds placement to 45 to 55%. One more lane stage,
+       spare clusters laid down in the flow and the upsizing that 112 ps needs would start the frozen netlist near 51.5% on the
+       release 1.2 outline, not 50%.
+     - serious
+     - The die area stays out of the speed grade's limits until its RTL freeze. The outline is then set from that netlist at
+       50% starting utilisation, about 2.2:1, with the same pin sides and south pin order, and joins the limits as a goal.
+     - the floorplan check's utilisation on the first placement at 0.888 ns, and the outline's derivation at the freeze
+       (``runs/grade_outline.rst``)
+   * - G3
+     - A lookup split over two cycles moves a staged hit's bank command from edge 2 to edge 3, so an uncontended staged read
+       takes all 6 cycles, and one more stage between the banks and the return register makes 7. An interlock that holds a
+       lookup behind another tile's reservation breaks the rule that two tiles reserved one cycle apart read their forms as
+       soon as one tile alone.
+     - moderate
+     - A staged hit loads its bank command at edge 2 from the tag search alone, any interlock is limited to the same tile, and
+       a split lookup and a stage between the banks and the return register exclude each other.
+     - ``uncontended``, ``line_staged_beside_miss`` and ``track_reserve_pairs`` on the speed grade's RTL (``make grade-test``),
+       and the pipeline protocol model at two and four sectors if the lookup changes
+
+On the speed grade's pass of commit ``e01a28d`` (``runs/grade_pass.rst``), the runs named for G1 to G3 passed. For G1 the
+RTL has no register at ``rst_n``: the locked testbench's reset runs passed on the RTL (``make grade-test``) and in sign-off's
+gate-level runs (24 of 24), the four-state simulation after reset passed on the RTL and the synthesized netlist, and
+sign-off's slack check passed with the paths from ``rst_n`` at +49.5 ps when placed. For G2 the frozen netlist would have
+started at 50.9% on the release 1.2 outline and placed at 52.7%, and the outline derived from it at the freeze, a core of
+260.496 x 118.80 um, starts it at 49.9% (``runs/grade_outline.rst``). For G3 the lookup was not changed, because the
+baseline met the period without an RTL change, so a staged read still takes 5 cycles and the pipeline protocol model
+needed no change; ``uncontended``, ``line_staged_beside_miss`` and ``track_reserve_pairs`` passed on the speed grade's RTL.

@@ -374,6 +374,36 @@ The spare list ``ddu_spares.csv`` of the release 1.2 views gives each used spare
 nets, the free ones tied and open, and the 20 um rule on the free logic cells. The release 1.2 ECO run record
 (``runs/eco2.rst``) names the net that each used spare serves.
 
+Speed grade ddu_1125
+--------------------
+
+The speed grade ``ddu_1125`` runs ``clk`` at 0.888 ns (1.125 GHz) and ``ctl_clk`` at 1.776 ns, still ``clk`` divided
+by two with rising edges aligned, and scan shift at 100 MHz as before. Its function, registers, pins, pin order, pin
+layers, metal stack and strap shares are those of release 1.2. The port budgets in ps are unchanged, because the
+neighbours' delays are the same (400 ps for L2, 550 ps for the sampler, 500 ps for epoch notifications, 900 ps for
+AXI4-Lite), so the block's own share of each port cycle is 112 ps shorter. ``rst_n`` and the scan ports keep half the
+``clk`` period, 444 ps, and ``ctl_rst_n`` half the ``ctl_clk`` period, 888 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - speed grade, ``runs/grade_pass.rst``
+   * - die, core
+     - 262.656 x 120.960 um, core 260.496 x 118.80 um; the pin sides and the south pin order are release 1.2's, the
+       request pins east of the lanes spread over the wider edge, and the clock pins sit at the middle of the north edge
+   * - insertion delay, mean register arrival of ``clk``, SS / TT / FF
+     - 270.6 / 195.2 / 152.4 ps
+   * - insertion delay, mean register arrival of ``ctl_clk``, SS / TT / FF
+     - 259.5 / 187.8 / 146.3 ps
+   * - static IR drop, VDD / VSS, with each staging bank at 2.8125 mW and the metadata SRAM at 1.6875 mW
+     - 2.36% / 2.54% (estimates)
+   * - spare cells
+     - 80 clusters, 1,920 cells, all free, listed in ``ddu_spares.csv``
+
+``make grade-views`` builds the speed grade's views into ``build/g1125/flow/views/``, the same files as release 1.2's
+with the spare list. The speed grade is not released, and its views are those of a development build.
+
 Hand-off views
 --------------
 

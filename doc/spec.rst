@@ -102,7 +102,7 @@ Pipeline
 --------
 
 A staged read takes 5 cycles from the edge that samples the request to the edge at which the sampler samples the return. The
-specification allows 6.
+specification allows 6. The speed grade ``ddu_1125`` has the same pipeline, so every cycle count in this section holds for it too.
 
 .. list-table::
    :header-rows: 1
@@ -289,15 +289,23 @@ Clocks, resets and modes
    * - clock
      - port
      - func
+     - func, speed grade ``ddu_1125``
      - shift
    * - ``clk``
      - ``clk``
      - 1.0 ns
+     - 0.888 ns (1.125 GHz)
      - 10 ns
    * - ``ctl_clk``
      - ``ctl_clk``
      - 2.0 ns, ``clk`` divided by 2 outside the block, rising edges aligned
+     - 1.776 ns, ``clk`` divided by 2, rising edges aligned
      - 10 ns
+
+The speed grade ``ddu_1125`` pairs the same function with GDDR7 at 36 Gb/s per pin, whose share for one slice is again 64 bytes a
+``clk`` cycle. Its throughput and latency are counted in ``clk`` cycles as before. The functional constraints take the period from
+``CLK_PERIOD_PS``, so the port budgets in ps stay those of the 1.0 GHz grade and ``rst_n``, ``ctl_rst_n`` and scan keep half their
+clock's period.
 
 ``ctl_clk`` enters on its own port, so the AXI4-Lite ports are timed to it, and the constraints declare it a generated clock of
 ``clk``. The domains are synchronous and cross with ordinary timed paths, so no synchronizer exists. A signal from the ``ctl_clk``

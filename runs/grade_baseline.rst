@@ -12,16 +12,13 @@ Folded sources
 
 Before any timing work the folded sources were shown equal to release 1.0's RTL with both change patches applied.
 ``make grade-fold-equivalence`` proves the speed grade's placed netlist, synthesized from ``rtl_1125/``, equal to a
-reference built from the patched sources, with the proof tool's stage hints from the speed grade's synthesis:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ... boxes, compared at their pins
-   alone: 9
-   eqcheck: place exit 0 after 15 s
+reference built from the patched sources, with the proof tool's stage hints from the speed grade's synthesis. The
+proof ended equivalent with exit 0 in 15 s, with ``scan_en`` held at 0 and the nine SRAMs compared at their pins (the
+tool's own log lines are in ``tools/README.rst``).
 
 Its selftest, ``make grade-fold-equivalence-selftest``, runs the same job against release 1.1's sources, which lack
-``CTRL`` bit 2, and finds the difference (``Found difference for PO: axil_rdata[2]``, exit 1, 128 s). Together with the
+``CTRL`` bit 2, and finds a difference at ``axil_rdata[2]`` (exit 1, 128 s); a later run of the selftest on the speed grade's pass
+named ``u_meta.u_ram.u_ram.ce_in`` first, since ``CTRL`` bit 2 reaches the SRAM pins as well. Together with the
 grade's own proof of the same netlist against ``rtl_1125/`` (``make grade-equivalence``) this shows the two sets of
 sources equal through one netlist. The proof holds only while ``rtl_1125/`` has no change of its own.
 

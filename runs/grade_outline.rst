@@ -48,5 +48,6 @@ Placed again on this outline (``make grade-place``, commit ``9102ca0``):
      - 27
 
 The worst placed endpoint on the new outline is ``scan_out[17]``, with 202.7 ps of wire from its chain's last flop to the
-pin on the west edge; the lanes' worst is +19.8 ps. Routed, the first pass on this outline without spare cells gave
-+24.5 ps of setup at SS and +16.0 ps of hold at FF in the flow's own timing (``build/g1125/flow/final.log``).
+pin on the west edge; the lanes' worst is +19.8 ps. Routed with the even banks' own clock leaves and without spare cells, this
+outline gave +24.5 ps of setup at SS and +16.0 ps of hold at FF in the flow's own timing; the pass with spare cells is
+``grade_pass.rst``.

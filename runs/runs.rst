@@ -188,6 +188,46 @@ and fill aside. Overflow and DRC wait for routing.
      - 0
      - 10,926
      - ``release_1.2.rst``
+   * - speed grade baseline
+     - ``rtl_1125/`` at 888 ps, release 1.2 outline
+     - placement
+     - +1.7
+     - 0
+     - +29.1
+     -
+     -
+     - 9,909
+     - ``grade_baseline.rst``
+   * - speed grade first pass
+     - ``rtl_1125/`` at 888 ps, release 1.2 outline, release 1.0's flow
+     - sign-off, SIGNOFF FAIL (record only)
+     - +26.0
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 10,774
+     - ``grade_first.rst``
+   * - speed grade outline
+     - ``rtl_1125/`` at 888 ps, core 260.496 x 118.80 um
+     - placement
+     - +0.7
+     - 0
+     - +20.3
+     -
+     -
+     - 9,907
+     - ``grade_outline.rst``
+   * - speed grade pass
+     - ``rtl_1125/`` at 888 ps on its outline, spare cells, the even banks' own clock leaves, ``--record``
+     - sign-off, SIGNOFF PASS
+     - +25.6
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 0
+     - 10,986
+     - ``grade_pass.rst``
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
@@ -198,6 +238,9 @@ faults of a class that stock blocks do not have.
 
 Equivalence of the final netlists records the proofs of release 1.0's and the ECOs' final netlists against their RTL,
 which also cover the registers that the sign-off command's rtl check rests on random cycles.
+
+The speed grade's records (``grade_baseline.rst``, ``grade_outline.rst``, ``grade_first.rst``, ``grade_pass.rst``)
+follow its sources from the baseline placement at 888 ps to the pass that set its record.
 
 ``bench_draws.rst`` records six draws of mutants on release 1.2's sources before and after the tests added for their
 survivors, and the protocol models' runs at four sectors. No layout was run for it.
