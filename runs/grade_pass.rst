@@ -33,11 +33,13 @@ Sign-off
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ddu_1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks on the same build all passed: the floorplan check (24 rules, placed utilisation 51.9%, SLVT
+The project's own checks on the same build all passed: the power grid stage's strap shares (M3 0.1%, M4 0.0%, M5 4.8%,
+M6 12.1%, M7 6.2%, against 10% and 25%), the floorplan check (24 rules, placed utilisation 51.9%, SLVT
 5.3%, the 160 spare flops left out of the scan rules), the scan shift through all 20 chains on the placed netlist, the
 four-state simulation after reset on the RTL and the synthesized netlist, the GDS layer check (12,132,455 shapes, none
 above M7), the hand-off SDC within 1 ps of sign-off at every endpoint of both modes and three corners, and the spare
-check (11 rules, the farthest point of the rows 18.32 um from a free spare logic cell). The selftests of the GDS layer,
+check (11 rules, the farthest point of the rows 18.32 um from a free spare logic cell). Port register skew is sign-off's
+clocks check, which the project does not repeat. The selftests of the GDS layer,
 hand-off SDC and spare checks each failed on their bad inputs.
 
 .. list-table::
