@@ -359,11 +359,18 @@ east end, above the narrow request pins. Signals use M2 to M7.
 The south strip's horizontal tracks, about 820 in 20 um on M2, M4 and M6 after straps and the router's adjustment, carry the two
 crossbar halves (256 wires each, about 115 um long) and local wiring, so the write permutation is kept out of the strip.
 
+The speed grade ``ddu_1125`` has its own outline, derived the same way from its netlist at its RTL freeze: a core of 260.496 x
+118.80 um. The arrangement is the one above, so the bank row, its channels and the south strip keep their places and the control
+cluster between the bank row and the metadata SRAM is 4.75 um wider. The even banks' clock pins take leaves of their own, because
+every register beside them is behind a lane's clock gate.
+
 Spare cells
 -----------
 
 From release 1.1 the layout holds spare cells, so that a later change can be made in metal alone. They are added in free sites of
-the routed layout after the fillers are removed (``flow/spares.tcl``), and no placed cell moves. The spares come in clusters, each
+the routed layout after the fillers are removed (``flow/spares.tcl``), and no placed cell moves. The speed grade lays the same clusters in its
+own placement stage, in the free sites of the legal placement, and holds them in place through the later stages; on its wider core
+the 20 um grid takes 14 columns, 80 clusters and 1,920 cells. The spares come in clusters, each
 with the cells below, all RVT, and its own tie cells.
 
 .. list-table::
