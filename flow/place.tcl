@@ -52,7 +52,8 @@ check_macros 1.08
 
 # spare cells, for a build whose later changes are made in metal
 # they go into the free sites of the legal placement and are then held FIRM, which the later detailed
-# placements treat as fixed; the extra regions follow this layout's macros and register logic
+# placements treat as fixed, and marked untouchable with their tie nets, so that no repair resizes,
+# buffers or removes them; the extra regions follow this layout's macros and register logic
 if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
     source [file join [file dirname [info script]] spares.tcl]
     set spares::extra [spares::regions_of_layout 1.08]
@@ -61,6 +62,8 @@ if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
     }
+    set_dont_touch [get_cells spare_*]
+    set_dont_touch [get_nets spare_*]
     check_placement -verbose
     spare_cells_write_list [file join $build spares.csv]
 }

@@ -72,12 +72,26 @@ proc report_scan_en_slew {stage} {
 }
 
 # every endpoint timed, every register clocked, no loop
-# in a build with spare cells, the spare flops' clock pins are tied low and pass, as long as no other pin is unclocked
+# register clock pins that no clock reaches are found by query and must all be spare flops, whose clock
+# pins are tied low; the other gaps come from the timer's own constraint check
 proc check_constraints {} {
-    with_output_to_variable found { check_setup -verbose }
-    if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
-        set spare_clocks [regsub -all -line {^  spare_\d+_dff_\d+/CLK\n} $found {} found]
-        regsub -line "^Warning: There are $spare_clocks unclocked register/latch pins\\.\n" $found {} found
+    set known {}
+    foreach pin [all_registers -clock [all_clocks] -clock_pins] { dict set known [get_full_name $pin] clocked }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            dict set known [$inst getName]/CLK spare
+        }
+    }
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $known [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
+    }
+    if {[llength $unclocked]} {
+        error "the constraints leave [llength $unclocked] register clock pins unclocked, such as [lrange $unclocked 0 4]"
+    }
+    with_output_to_variable found {
+        check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+            -generated_clocks -clock_gating
     }
     if {[string trim $found] ne ""} {
         puts $found
