@@ -9,18 +9,21 @@ BACKEND_TCL := flow/setup.tcl flow/corners.tcl tools/hooks.tcl
 
 export FLOW_VIEWS := $(VIEWS)
 
-.PHONY: cts route final gds views signoff-timing picture-route picture-layout check-gds-selftest
+.PHONY: cts check-constraints-selftest route final gds views signoff-timing picture-route picture-layout check-gds-selftest
 
 # clock tree and timing repair
-# own SRAM clock leaves, which the speed grade sets and release 1.0 never does
+# own SRAM clock leaves, the clock gates of wide registers held where placement put them, and a ctl_clk
+# delay chain trimmed to a few ps, which the speed grade sets and release 1.0 never does
 FLOW_SRAM_LEAVES ?=
-ifneq ($(FLOW_SRAM_LEAVES),)
-export FLOW_SRAM_LEAVES
-endif
+FLOW_HOLD_CLOCK_GATES ?=
+FLOW_CTL_CLK_TRIM_PS ?=
+export FLOW_SRAM_LEAVES FLOW_HOLD_CLOCK_GATES FLOW_CTL_CLK_TRIM_PS
+CTS_SETTINGS = $(CLK_PERIOD_PS)$(if $(FLOW_SRAM_LEAVES), sram_leaves=$(FLOW_SRAM_LEAVES))$(if \
+	$(FLOW_HOLD_CLOCK_GATES), hold_clock_gates=$(FLOW_HOLD_CLOCK_GATES))$(if $(FLOW_CTL_CLK_TRIM_PS), ctl_clk_trim=$(FLOW_CTL_CLK_TRIM_PS))
 
 $(BUILD)/cts.sha: $(BUILD)/place.def FORCE
 	@$(call stamp,$(BUILD)/place.def $(FUNC_SDC) $(BACKEND_TCL) flow/cts.tcl tools/tools.mk $(TECH_FILES),\
-		$(CLK_PERIOD_PS)$(if $(FLOW_SRAM_LEAVES), sram_leaves=$(FLOW_SRAM_LEAVES)))
+		$(CTS_SETTINGS))
 
 $(BUILD)/cts.def: $(BUILD)/cts.sha
 	$(call layout,flow/cts.tcl,$(BUILD)/cts.log)
@@ -28,9 +31,15 @@ $(BUILD)/cts.def: $(BUILD)/cts.sha
 
 cts: $(BUILD)/cts.def
 
+# the placement stage's constraint check must fail on an unclocked register that is not a spare
+check-constraints-selftest: $(BUILD)/place.def
+	$(call layout,flow/check_constraints_selftest.tcl,$(BUILD)/check_constraints_selftest.log)
+	grep "^constraints selftest:" $(BUILD)/check_constraints_selftest.log
+
 # global route, repair, detailed route and fill
 $(BUILD)/route.sha: $(BUILD)/cts.def FORCE
-	@$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(BACKEND_TCL) flow/route.tcl tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS))
+	@$(call stamp,$(BUILD)/cts.def $(FUNC_SDC) $(BACKEND_TCL) flow/route.tcl tools/tools.mk $(TECH_FILES),$(CLK_PERIOD_PS)$(if \
+		$(FLOW_CTL_CLK_TRIM_PS), ctl_clk_trim=$(FLOW_CTL_CLK_TRIM_PS)))
 
 $(BUILD)/route.def: $(BUILD)/route.sha
 	$(call layout,flow/route.tcl,$(BUILD)/route.log)

@@ -27,22 +27,32 @@ proc clock_gaps {} {
     }
 }
 
-# the ctl_clk delay chain sized, one buffer after the other, for the closest mean arrivals to clk's
-proc balance_clocks {estimate} {
+# sum of the mean arrival gaps at the corners named
+proc clock_miss {corners} {
+    set miss 0.0
+    foreach corner {SS FF} gap [clock_gaps] {
+        if {$corner in $corners} { set miss [expr {$miss + abs($gap)}] }
+    }
+    return $miss
+}
+
+# the ctl_clk delay chain sized, one buffer after the other, for the closest mean arrivals to clk's,
+# at both corners or at SS alone
+proc balance_clocks {estimate {corners {SS FF}}} {
     set block [ord::get_db_block]
     set chain {}
     foreach inst [$block getInsts] {
         if {[string match ctl_clk_delay* [$inst getName]]} { lappend chain [$inst getName] }
     }
     estimate_parasitics $estimate
-    set best_miss [tcl::mathop::+ {*}[lmap gap [clock_gaps] { expr {abs($gap)} }]]
+    set best_miss [clock_miss $corners]
     foreach name [lsort -dictionary $chain] {
         set inst [$block findInst $name]
         set best [[$inst getMaster] getName]
         foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
             $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
             estimate_parasitics $estimate
-            set miss [tcl::mathop::+ {*}[lmap gap [clock_gaps] { expr {abs($gap)} }]]
+            set miss [clock_miss $corners]
             if {$miss < $best_miss} {
                 set best ${size}_ASAP7_75t_R
                 set best_miss $miss

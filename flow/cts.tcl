@@ -28,8 +28,28 @@ puts "cts: [dict size $srams] SRAM clock pins taken off [lsort -unique [dict val
 # trees
 # both clocks enter at the middle of the north edge. The clock gates stay as the RTL has them,
 # without copies.
+# The tree builder moves each clock gate to the middle of its registers, which took the gates of the
+# 512-bit fetch, skid, arbiter and write-back registers 94 to 148 um from their enable logic. Gates of
+# at least FLOW_HOLD_CLOCK_GATES registers stay where placement put them while the trees are built.
+set held_gates {}
+if {[info exists ::env(FLOW_HOLD_CLOCK_GATES)] && $::env(FLOW_HOLD_CLOCK_GATES) ne ""} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set registers [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+        if {$registers >= $::env(FLOW_HOLD_CLOCK_GATES)} {
+            $inst setPlacementStatus FIRM
+            lappend held_gates $inst
+        }
+    }
+}
 clock_tree_synthesis -no_gate_clones
 report_cts
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
+if {[llength $held_gates]} {
+    puts "cts: [join [lmap inst $held_gates { $inst getName }] {, }] held in place while the trees were built"
+}
 
 # SRAMs on the register tree
 # each SRAM gets a buffer of its own, fed from the tree net nearest its pin that feeds leaf buffers,
@@ -184,21 +204,30 @@ even_clock_trees
 # see the difference of their trees as skew. The tree builder balances each clock alone, and the
 # 110 registers of ctl_clk come out about 90 ps (SS) ahead of clk's. Buffers after the ctl_clk port
 # bring its mean arrival to clk's.
+# With FLOW_CTL_CLK_TRIM_PS set, buffers go in until ctl_clk is no more than that ahead, and their sizes
+# are then picked for the SS gap alone, since a whole buffer is about 31 ps at SS.
 set ::clock_tree_built 1
 set delay_cell BUFx4_ASAP7_75t_R
 set delays 0
+set gap_limit 12.0
+set ctl_clk_trim [expr {[info exists ::env(FLOW_CTL_CLK_TRIM_PS)] && $::env(FLOW_CTL_CLK_TRIM_PS) ne ""}]
+if {$ctl_clk_trim} { set gap_limit $::env(FLOW_CTL_CLK_TRIM_PS) }
 estimate_parasitics -placement
 while {1} {
     set gap [lindex [clock_gaps] 0]
     puts [format "cts: ctl_clk %.1f ps ahead of clk at SS after %d delay buffers" $gap $delays]
-    if {$gap < 12.0} break
+    if {$gap < $gap_limit} break
     if {$delays == 12} { error "cts: ctl_clk still $gap ps ahead of clk after $delays buffers" }
     insert_buffer -net ctl_clk -buffer_cell $delay_cell -buffer_name ctl_clk_delay -net_name ctl_clk_delay
     incr delays
     estimate_parasitics -placement
 }
 
-balance_clocks -placement
+if {$ctl_clk_trim} {
+    balance_clocks -placement SS
+} else {
+    balance_clocks -placement
+}
 detailed_placement
 
 # clock gates' test enables by location

@@ -9,7 +9,7 @@ GRADE_CORE := 260.496 118.80
 GRADE_RTL := $(sort $(wildcard rtl_1125/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl_1125/*.sv)))
 
 grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_CORE="$(GRADE_CORE)" \
-	FLOW_SRAM_LEAVES=1 FLOW_SPARES=1 \
+	FLOW_SRAM_LEAVES=1 FLOW_SPARES=1 FLOW_HOLD_CLOCK_GATES=256 FLOW_CTL_CLK_TRIM_PS=3 \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN=design_1125.json CHECKS_BUILD=$(GRADE_BUILD)/checks \
 	CHECK_PLACED_DEF=$(GRADE_FLOW)/place.def CHECK_PLACED_DB=$(GRADE_FLOW)/place.odb \
 	CHECK_SYNTH_NETLIST=$(GRADE_FLOW)/synth.v CHECK_RTL="$(GRADE_RTL)" SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) \
@@ -17,7 +17,7 @@ grade_make = $(MAKE) RTL="$(GRADE_RTL)" BUILD=$(GRADE_FLOW) CLK_PERIOD_PS=$(GRAD
 
 GRADE_STAGES := synth floorplan pdn place early cts route final gds
 GRADE_CHECKS := check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
-	check-handoff-sdc-selftest
+	check-handoff-sdc-selftest check-constraints-selftest
 .PHONY: $(addprefix grade-,$(GRADE_STAGES) $(GRADE_CHECKS)) grade-views grade-signoff grade-test grade-paths \
 	grade-equivalence grade-fold-equivalence grade-fold-equivalence-selftest grade-check-spares grade-check-spares-selftest \
 	picture-grade

@@ -28,7 +28,11 @@ report_stage route-global
 # repair on global routes
 # routed clock wires are faster than the estimate, the longer clk tree more so than ctl_clk's
 global_route -start_incremental
-balance_clocks -global_routing
+if {[info exists ::env(FLOW_CTL_CLK_TRIM_PS)] && $::env(FLOW_CTL_CLK_TRIM_PS) ne ""} {
+    balance_clocks -global_routing SS
+} else {
+    balance_clocks -global_routing
+}
 
 # scan_en slew in shift mode
 report_scan_en_slew route-global
