@@ -173,3 +173,10 @@ signoff-base: views
 		$(MAKE) check-floorplan check-scan check-xprop check-xprop-netlist check-gds-selftest check-handoff-sdc \
 			check-handoff-sdc-selftest || status=1; \
 		exit $$status
+
+# release 2.0 sign-off: the speed grade from its sources to its views, its sign-off and own checks, then
+# releases 1.0 to 1.2 as above; each writes its row of runs/signoff.csv
+.PHONY: signoff
+signoff:
+	$(MAKE) grade-signoff GRADE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; status=$$?; \
+		$(MAKE) signoff-releases || status=1; exit $$status

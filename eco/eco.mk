@@ -219,7 +219,7 @@ eco2_make = $(MAKE) BUILD=$(ECO2_FLOW) SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_RUN
 		$(wildcard constraints/*.sdc) $(wildcard $(ECO2_SRC)/rtl/*.sv $(ECO2_SRC)/tb/*.sv sim/*.sv) \
 		$(TECH)/asap7_tech_7m.lef $(TECH)/rcx_patterns_7m.rules"
 
-.PHONY: eco2-route eco2-views eco2-checks eco2-timing picture-eco2 signoff
+.PHONY: eco2-route eco2-views eco2-checks eco2-timing picture-eco2 signoff-releases
 
 eco2-views: $(ECO2_FLOW)/route.def
 	$(eco2_make) views
@@ -256,7 +256,7 @@ endif
 
 # whole sign-off of release 1.2: release 1.0 rebuilt and held to its record, the release 1.1 ECO held to
 # release 1.1, the release 1.2 patch and its views, the sign-off command, then the project's own checks
-signoff:
+signoff-releases:
 	$(MAKE) $(BUILD)/final.def $(BUILD)/final.spef $(ECO_FLOW)/synth.v $(ECO2_FLOW)/synth.v
 	$(MAKE) -j 2 check-base eco-views
 	$(MAKE) check-eco-base
