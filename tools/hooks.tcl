@@ -15,3 +15,8 @@ proc repair_on_extracted_wires {rules violations} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# worst late path of each failing register at SS, with its skew, wire and distance, as a table
+proc write_failing_registers {file} {
+    report_failing_paths -format tsv -scene SS -file $file
+}
