@@ -272,6 +272,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts-tree
+write_failing_registers [file join $build cts_tree_failing.tsv]
 
 # setup at SS, hold at FF
 # hold aims 10 ps past the limit, which routing may take back; the SRAM inputs need 50 ps of hold
