@@ -141,3 +141,84 @@ CI
 508 s in a CI run at commit ``cac6ed4`` (1,993 s in all, 11 passed). Both selftests and ``make bench-mutants`` now build
 without optimisation, with the same results, and CI at commit ``9603a36`` took 843 s with 11 steps passed and none
 failed (test 341 s, bench-mutants 72 s, ECO selftests 81 s and 46 s), in a fresh clone with an empty ``HOME``.
+
+Draws on the speed grade's sources
+----------------------------------
+
+The speed grade's default draw and ``--seed 2`` had picked the same mutants as release 1.2's (``tb/README.rst``,
+Mutants). The draws with ``--seed 3`` to ``--seed 6`` were then run on ``rtl_1125/`` with the locked testbench and both
+changes' patches, each as ``signoff run signoff/ddu_1125.toml --only mutants --seed N`` with its own ``--out``, four
+threads each, two at a time:
+
+.. code-block:: text
+
+   --seed 3   PASS  mutants      2 of 2 items passed, 174 s
+              note: survivor 29 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of u_tags.ready (Yosy...
+   --seed 4   PASS  mutants      2 of 2 items passed, 256 s
+              note: survivor 2 (all): rtl_1125/ddu_bank_arb.sv:73: u_arb.queue_count[1] stuck at 0 in 'queue_count !=...
+              note: survivor 7 (all): rtl_1125/ddu_meta_cache.sv:127: u_meta.writer_port stuck at 1 in 'end else if (...
+              note: survivor 11 (all): rtl_1125/ddu_pkg.sv:55: bit 21 of 'and' stuck at 0 in '|mask[8*g +: 8]', in th...
+              note: survivor 98 (control): rtl_1125/ddu_meta_cache.sv:220: u_meta.u_ram.rdata[22] stuck at 1 in 'rdat...
+              note: survivor 109 (control): rtl_1125/ddu_tracker.sv:91: 'open_valid && open_entry == 4'(e)' stuck at ...
+   --seed 5   PASS  mutants      2 of 2 items passed, 170 s
+              note: survivor 0 (all): rtl_1125/ddu_clock_gate.sv:17: u_expand.u_lanes.g_lane[0].u_lane.g_gate[0].u_ga...
+              note: survivor 6 (all): rtl_1125/ddu_tracker.sv:112: 'open_entry == 4'(e)' stuck at 0, in the logic of ...
+   --seed 6   PASS  mutants      2 of 2 items passed, 179 s
+              note: survivor 24 (all): rtl_1125/ddu_unpack.sv:139: 'phase == 3'd0' stuck at 1, in the logic of u_expa...
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - same mutants as release 1.2's draw
+   * - ``--seed 3``
+     - 29 of 30
+     - 20 of 20
+     - yes, 51 of 51 rows
+   * - ``--seed 4``
+     - 27 of 30
+     - 18 of 20
+     - yes, 50 of 50 rows
+   * - ``--seed 5``
+     - 28 of 30
+     - 20 of 20
+     - yes, 52 of 52 rows
+   * - ``--seed 6``
+     - 29 of 30
+     - 20 of 20
+     - yes, 51 of 51 rows
+
+The figures are those of release 1.2's draws on commit ``84504cb``. To compare the draws, the same four seeds were run
+on release 1.2's sources (``signoff run signoff/ddu_eco2.toml --only mutants --seed N``), and each mutant list
+(``mutants/mutants.csv``) was compared row by row with the speed grade's, after the folder of the sources was taken out
+of each file name. Every row agreed in its number, draw, change and verdict, the set-aside and proved rows included, and
+both configurations left the same nine survivors.
+
+Survivor 29 of ``--seed 3`` names no line. The draw's mutated netlist puts it in the write under ``!rst_n`` of
+``ready[45]`` (``ddu_stage_tags.sv``, line 117), which then loads ``4'b0010``. Survivor 11 of ``--seed 4`` sits in the
+call of ``first_of_64`` that chooses the next tag while a read is issued.
+
+Each survivor was compared at the ports with the design. The draw's own bench was built again with a module bound into
+``ddu_tb`` that printed every output at each ``clk`` edge where one changed, and the twelve runs were repeated with the
+design and with the mutant. Eight survivors gave traces equal to the design's in all twelve runs. The read tag past tag
+21 changed ``l2_rd_req_tag`` alone, in three runs (``+test=uncontended,...``, ``+test=l4_reset_returns,...`` and
+``+test=random``), where 10, 65 and 48 reads were presented with another free tag at the same address and in the same
+cycle. A mutant caught by the draw (``--seed 4``, mutant 0) changed the traces of ten runs, which shows that the
+comparison sees a change. The reasons of ``tb/README.rst`` (Survivors) were checked against ``rtl_1125/``, whose lines
+are release 1.2's, and no survivor changes a behaviour that the specification or the interface manual defines. So no
+new check was written, the speed grade's bench list is unchanged, and no draw was repeated.
+
+The bench and coverage of the speed grade were run again on the same checkout, ``signoff run signoff/ddu_1125.toml
+--only lock,design,bench,coverage -j 4``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 77 s
+   PASS  coverage     3 of 3 items passed, 80 s
+   figures: bench_staging_bytes_per_cycle=61.07 bench_staged_read_latency_cycles=5
+
+Coverage was 99.77% of lines (858 of 860) and 98.90% of branches (359 of 363). The lock check gave N/A, because the
+checkout had no copy of the locked files beside it, so this run does not show the lock.

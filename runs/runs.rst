@@ -243,4 +243,5 @@ The speed grade's records (``grade_baseline.rst``, ``grade_outline.rst``, ``grad
 follow its sources from the baseline placement at 888 ps to the pass that set its record.
 
 ``bench_draws.rst`` records six draws of mutants on release 1.2's sources before and after the tests added for their
-survivors, and the protocol models' runs at four sectors. No layout was run for it.
+survivors, the speed grade's draws with ``--seed 3`` to ``--seed 6``, and the protocol models' runs at four
+sectors. No layout was run for it.
