@@ -206,9 +206,20 @@ design and with the mutant. Eight survivors gave traces equal to the design's in
 21 changed ``l2_rd_req_tag`` alone, in three runs (``+test=uncontended,...``, ``+test=l4_reset_returns,...`` and
 ``+test=random``), where 10, 65 and 48 reads were presented with another free tag at the same address and in the same
 cycle. A mutant caught by the draw (``--seed 4``, mutant 0) changed the traces of ten runs, which shows that the
-comparison sees a change. The reasons of ``tb/README.rst`` (Survivors) were checked against ``rtl_1125/``, whose lines
-are release 1.2's, and no survivor changes a behaviour that the specification or the interface manual defines. So no
-new check was written, the speed grade's bench list is unchanged, and no draw was repeated.
+comparison sees a change.
+
+Six survivors differ from the design only in a state that their reasons show to be unreachable. That step of each reason
+was also watched in the twelve runs, with a copy of ``rtl_1125/`` that printed a line whenever the state was reached.
+Apart from one line at time 0 in each run, before the first ``rst_n``, from the unpack stage's registers at their random
+start values, none was printed: no request, reservation, fill, expansion or unpin reached the staging tags between
+``rst_n`` and the end of the start-up sweep, the staged-read queue never held more than 4 reads, the cache update never
+checked an invalid entry, no tracker entry was waiting in the two cycles before its stamp flag loads, and the unpack
+stage's tile registers would have stored their own values in every busy cycle after phase 0. An entry was opened and
+another released in the same cycle 29 times, never the same entry.
+
+The reasons of ``tb/README.rst`` (Survivors) were checked against ``rtl_1125/``, whose lines are release 1.2's, and no
+survivor changes a behaviour that the specification or the interface manual defines. So no new check was written, the
+speed grade's bench list is unchanged, and no draw was repeated.
 
 The bench and coverage of the speed grade were run again on the same checkout, ``signoff run signoff/ddu_1125.toml
 --only lock,design,bench,coverage -j 4``:
