@@ -44,6 +44,7 @@ GRADE_SIGNOFF_ARGS ?=
 GRADE_OWN_CHECKS := $(addprefix grade-,$(GRADE_CHECKS)) grade-check-spares grade-check-spares-selftest
 
 grade-signoff: grade-views
+	mkdir -p $(dir $(GRADE_SIGNOFF_RUN))
 	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) --out $(GRADE_SIGNOFF_RUN) -j $(THREADS) > $(GRADE_SIGNOFF_RUN).log 2>&1; \
 		status=$$?; tail -40 $(GRADE_SIGNOFF_RUN).log; \
 		$(MAKE) -k $(GRADE_OWN_CHECKS) || status=1; \
