@@ -6,7 +6,7 @@ repair, ``ctl_clk``'s mean arrival 11 ps ahead of ``clk``'s at SS, spare cells h
 check that let the spare flops through by matching report text. Each was fixed in the speed grade's build alone
 (commits ``1f4ced7``, ``abfe3d7`` and ``5a22068``). Release 1.0's build sets none of the new settings, and ``make
 check-base`` and ``make check-eco-base`` held releases 1.0 and 1.1 byte for byte after them. The figures before are
-from the flow of commit ``d3b4685``, the pass's, and those after from release 2.0's closing run on commit ``5a22068``
+from the flow of commit ``d3b4685``, the pass's, and those after from release 2.0's closing run on commit ``d6d2e07``
 (``release_2.0.rst``), whose layout stages gave the same figures as a development build of the same commit.
 
 Setup before repair
@@ -72,7 +72,7 @@ only the wide registers' gates are held.
 
    * - figure, flow's estimates
      - commit ``d3b4685``
-     - commit ``5a22068``
+     - commit ``d6d2e07``
    * - tree stage before repair: setup at SS, TNS
      - -110.6 ps, -479.8 ps
      - -61.7 ps, -306.8 ps
@@ -119,7 +119,33 @@ than 3 ps ahead and sizes them for the SS gap alone, in the tree stage and again
 Sign-off's own timing tables give the mean arrivals and the worst register paths between the two clocks
 (``flow/clock_crossings.py`` on ``timing/func/CORNER/sta.tsv``):
 
-SIGNOFF_CROSSINGS
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off's extraction
+     - pass, commit ``e01a28d``
+     - closing run, commit ``d6d2e07``
+   * - mean register arrival at SS, ``clk`` / ``ctl_clk``
+     - 270.6 / 259.5 ps, ``ctl_clk`` 11.2 ps ahead
+     - 308.8 / 312.1 ps, ``ctl_clk`` 3.3 ps behind
+   * - mean register arrival at TT
+     - 195.2 / 187.8 ps, 7.4 ps ahead
+     - 224.1 / 222.1 ps, 2.0 ps ahead
+   * - mean register arrival at FF
+     - 152.4 / 146.3 ps, 6.2 ps ahead
+     - 176.4 / 170.4 ps, 6.0 ps ahead
+   * - setup at SS, ``ctl_clk`` to ``clk`` / ``clk`` to ``ctl_clk``
+     - +211.4 / +258.9 ps
+     - +167.7 / +294.0 ps
+   * - hold at FF, ``ctl_clk`` to ``clk`` / ``clk`` to ``ctl_clk``
+     - +38.8 / +446.4 ps
+     - +26.1 / +430.1 ps
+
+The worst path from ``ctl_clk`` to ``clk`` is AXI4-Lite data into the control registers (``u_axil.u_w_data`` to
+``u_regs.u_clear_depth``, and ``u_axil.u_access`` to ``u_regs.u_rdata``); the only register path from ``clk`` to
+``ctl_clk`` is scan's lockup latch into the first AXI4-Lite address register. Both directions keep well over the
+block's worst slacks, +28.4 ps setup at SS and +11.3 ps hold at FF. The trim sizes for SS alone, so at FF ``ctl_clk``
+stays 6.0 ps ahead, as before.
 
 Spare cells
 -----------
@@ -127,7 +153,7 @@ Spare cells
 The placement stage now marks the 1,920 spare cells and their 160 tie nets untouchable as soon as they are laid down
 and held ``FIRM``, so no repair, resizing or buffering can change them. A query on the routed database of the
 development build found all 1,920 cells and 160 nets still marked, and the closing run's spare check held the final
-layout to the list (SPARE_CHECK).
+layout to the list (11 rules passed, 1,920 cells, the farthest point of the rows 18.32 um from a free spare logic cell).
 
 The placement stage's constraint check no longer reads the timer's report text. It takes the register clock pins
 that no clock reaches from the timer by query, and passes them only if each is the clock pin of a spare flop; the

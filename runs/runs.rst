@@ -228,6 +228,36 @@ and fill aside. Overflow and DRC wait for routing.
      - 0
      - 10,986
      - ``grade_pass.rst``
+   * - speed grade tree stage
+     - commit ``abfe3d7``: clock gates of wide registers held, ``ctl_clk`` trimmed at SS, spares untouchable
+     - route
+     - +28.9
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0
+     - 11,070
+     - ``grade_tree.rst``
+   * - release 2.0 closing
+     - ``make signoff``'s two parts side by side, clean checkout of ``d6d2e07``, ``--record``
+     - sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 11,070
+     - ``release_2.0.rst``
+   * - release 2.0
+     - build of the closing 2.0 run, ``--release``
+     - sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 11,070
+     - ``release_2.0.rst``
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
@@ -239,8 +269,9 @@ faults of a class that stock blocks do not have.
 Equivalence of the final netlists records the proofs of release 1.0's and the ECOs' final netlists against their RTL,
 which also cover the registers that the sign-off command's rtl check rests on random cycles.
 
-The speed grade's records (``grade_baseline.rst``, ``grade_outline.rst``, ``grade_first.rst``, ``grade_pass.rst``)
-follow its sources from the baseline placement at 888 ps to the pass that set its record.
+The speed grade's records (``grade_baseline.rst``, ``grade_outline.rst``, ``grade_first.rst``, ``grade_pass.rst``,
+``grade_tree.rst``) follow its sources from the baseline placement at 888 ps to the pass that set its first record and
+the tree stage's fixes, and ``release_2.0.rst`` records release 2.0's closing run and its ``--release`` run.
 
 ``bench_draws.rst`` records six draws of mutants on release 1.2's sources before and after the tests added for their
 survivors, the speed grade's draws with ``--seed 3`` to ``--seed 6``, and the protocol models' runs at four

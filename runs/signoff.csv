@@ -15,18 +15,18 @@ ddu,timed_endpoints,63368
 ddu,wire_length_um,509207
 ddu_1125,bench_staged_read_latency_cycles,5
 ddu_1125,bench_staging_bytes_per_cycle,61.07
-ddu_1125,cell_area_um2,10985.7
+ddu_1125,cell_area_um2,11070.3
 ddu_1125,core_area_um2,30946.9
 ddu_1125,die_area_um2,31770.9
 ddu_1125,excepted_endpoints,0
 ddu_1125,exceptions,2
-ddu_1125,hold_slack_ns,0.015983
+ddu_1125,hold_slack_ns,0.011319
 ddu_1125,period_ns,0.888
-ddu_1125,power_mw,65.2192
-ddu_1125,setup_slack_ns,0.025626
+ddu_1125,power_mw,65.4123
+ddu_1125,setup_slack_ns,0.028433
 ddu_1125,synth_cells,54058
 ddu_1125,timed_endpoints,63372
-ddu_1125,wire_length_um,512782
+ddu_1125,wire_length_um,512244
 ddu_eco,bench_staged_read_latency_cycles,5
 ddu_eco,bench_staging_bytes_per_cycle,61.07
 ddu_eco,cell_area_um2,10926.4
