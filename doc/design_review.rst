@@ -308,11 +308,14 @@ were worked and held. The three faults below changed the plan.
      - ``uncontended``, ``line_staged_beside_miss`` and ``track_reserve_pairs`` on the speed grade's RTL (``make grade-test``),
        and the pipeline protocol model at two and four sectors if the lookup changes
 
-On the speed grade's pass of commit ``e01a28d`` (``runs/grade_pass.rst``), the runs named for G1 to G3 passed. For G1 the
-RTL has no register at ``rst_n``: the locked testbench's reset runs passed on the RTL (``make grade-test``) and in sign-off's
-gate-level runs (24 of 24), the four-state simulation after reset passed on the RTL and the synthesized netlist, and
-sign-off's slack check passed with the paths from ``rst_n`` at +49.5 ps when placed. For G2 the frozen netlist would have
-started at 50.9% on the release 1.2 outline and placed at 52.7%, and the outline derived from it at the freeze, a core of
-260.496 x 118.80 um, starts it at 49.9% (``runs/grade_outline.rst``). For G3 the lookup was not changed, because the
-baseline met the period without an RTL change, so a staged read still takes 5 cycles and the pipeline protocol model
-needed no change; ``uncontended``, ``line_staged_beside_miss`` and ``track_reserve_pairs`` passed on the speed grade's RTL.
+On release 2.0's closing run, the two parts of ``make signoff`` in a clean checkout of commit ``d6d2e07`` (``runs/release_2.0.rst``),
+the runs named for G1 to G3 passed. For G1 the RTL has no register at ``rst_n``: the locked testbench's reset runs
+passed on the RTL and in sign-off's gate-level runs (24 of 24), the four-state simulation after reset passed on the RTL
+and the synthesized netlist, and sign-off's slack check passed with +28.4 ps at SS. The reset's paths into the control
+registers' clock gates are the worst before repair in the tree stage, -61.7 ps, and repair closes them
+(``runs/grade_tree.rst``). For G2 the outline set at the freeze, a core of 260.496 x 118.80 um, started the netlist at
+49.9% and placed it at 51.9%, and it is now a goal of the speed grade's limits, which the closing run met with a die of
+31,771 um2 (``runs/grade_outline.rst``). For G3 the lookup was not changed, because the baseline met the period without
+an RTL change, so a staged read still takes 5 cycles and the pipeline protocol model needed no change;
+``uncontended``, ``line_staged_beside_miss`` and ``track_reserve_pairs`` passed on the speed grade's RTL in the closing
+run's bench check.

@@ -388,21 +388,27 @@ AXI4-Lite), so the block's own share of each port cycle is 112 ps shorter. ``rst
    :header-rows: 1
 
    * - figure
-     - speed grade, ``runs/grade_pass.rst``
+     - release 2.0, closing run (``runs/release_2.0.rst``)
    * - die, core
      - 262.656 x 120.960 um, core 260.496 x 118.80 um; the pin sides and the south pin order are release 1.2's, the
        request pins east of the lanes spread over the wider edge, and the clock pins sit at the middle of the north edge
    * - insertion delay, mean register arrival of ``clk``, SS / TT / FF
-     - 270.6 / 195.2 / 152.4 ps
+     - 308.8 / 224.1 / 176.4 ps
    * - insertion delay, mean register arrival of ``ctl_clk``, SS / TT / FF
-     - 259.5 / 187.8 / 146.3 ps
+     - 312.1 / 222.1 / 170.4 ps
+   * - port register skew at SS, ``clk`` / ``ctl_clk``
+     - 20.1 / 4.2 ps
    * - static IR drop, VDD / VSS, with each staging bank at 2.8125 mW and the metadata SRAM at 1.6875 mW
-     - 2.36% / 2.54% (estimates)
+     - 2.36% at staging bank 0 / 2.54% at the metadata SRAM (estimates), in ``ddu_ir.rpt``
    * - spare cells
-     - 80 clusters, 1,920 cells, all free, listed in ``ddu_spares.csv``
+     - 80 clusters, 1,920 cells, all free and marked untouchable, listed in ``ddu_spares.csv``
+
+The speed grade's ``clk`` tree is 44 ps later at SS than release 1.2's, 38 ps of it because the clock gates of its
+widest registers stay beside their enable logic while the tree is built (``runs/grade_tree.rst``). The ``ctl_clk`` tree is delayed to meet it at SS, so
+the top's ``ctl_clk`` divider must deliver its edges aligned with ``clk``'s at the ports, as for release 1.2.
 
 ``make grade-views`` builds the speed grade's views into ``build/g1125/flow/views/``, the same files as release 1.2's
-with the spare list. The speed grade is not released, and its views are those of a development build.
+with the spare list, and ``make signoff`` builds them from a clean checkout as part of release 2.0's closing run.
 
 Hand-off views
 --------------

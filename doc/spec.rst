@@ -362,14 +362,17 @@ crossbar halves (256 wires each, about 115 um long) and local wiring, so the wri
 The speed grade ``ddu_1125`` has its own outline, derived the same way from its netlist at its RTL freeze: a core of 260.496 x
 118.80 um. The arrangement is the one above, so the bank row, its channels and the south strip keep their places and the control
 cluster between the bank row and the metadata SRAM is 4.75 um wider. The even banks' clock pins take leaves of their own, because
-every register beside them is behind a lane's clock gate.
+every register beside them is behind a lane's clock gate. The clock gates of the nine registers of 256 bits or more stay where
+placement put them, next to their enable logic, while the trees are built, and the ``ctl_clk`` tree is delayed to within 3 ps of
+``clk``'s mean register arrival at SS on the flow's estimate; sign-off's extraction put it 3.3 ps behind in release 2.0's
+closing run.
 
 Spare cells
 -----------
 
 From release 1.1 the layout holds spare cells, so that a later change can be made in metal alone. They are added in free sites of
 the routed layout after the fillers are removed (``flow/spares.tcl``), and no placed cell moves. The speed grade lays the same clusters in its
-own placement stage, in the free sites of the legal placement, and holds them in place through the later stages; on its wider core
+own placement stage, in the free sites of the legal placement, and holds them in place and untouched through the later stages; on its wider core
 the 20 um grid takes 14 columns, 80 clusters and 1,920 cells. The spares come in clusters, each
 with the cells below, all RVT, and its own tie cells.
 
