@@ -308,7 +308,7 @@ were worked and held. The three faults below changed the plan.
      - ``uncontended``, ``line_staged_beside_miss`` and ``track_reserve_pairs`` on the speed grade's RTL (``make grade-test``),
        and the pipeline protocol model at two and four sectors if the lookup changes
 
-On release 2.0's closing run, the two parts of ``make signoff`` in a clean checkout of commit ``d6d2e07`` (``runs/release_2.0.rst``),
+On release 2.0's closing run, ``make signoff`` from a clean checkout of commit ``d6d2e07`` (``runs/release_2.0.rst``),
 the runs named for G1 to G3 passed. For G1 the RTL has no register at ``rst_n``: the locked testbench's reset runs
 passed on the RTL and in sign-off's gate-level runs (24 of 24), the four-state simulation after reset passed on the RTL
 and the synthesized netlist, and sign-off's slack check passed with +28.4 ps at SS. The reset's paths into the control

@@ -403,7 +403,7 @@ AXI4-Lite), so the block's own share of each port cycle is 112 ps shorter. ``rst
    * - spare cells
      - 80 clusters, 1,920 cells, all free and marked untouchable, listed in ``ddu_spares.csv``
 
-The speed grade's ``clk`` tree is 44 ps later at SS than release 1.2's, 38 ps of it because the clock gates of its
+The speed grade's ``clk`` tree is 44 ps later at SS than release 1.2's, about 39 ps of it because the clock gates of its
 widest registers stay beside their enable logic while the tree is built (``runs/grade_tree.rst``). The ``ctl_clk`` tree is delayed to meet it at SS, so
 the top's ``ctl_clk`` divider must deliver its edges aligned with ``clk``'s at the ports, as for release 1.2.
 

@@ -1,20 +1,24 @@
 Release 2.0
 ===========
 
-Release 2.0 is the speed grade ``ddu_1125`` at a ``clk`` period of 0.888 ns. Its closing run was the two parts of
-``make signoff``, side by side in one clean clone of commit ``d6d2e07`` with an empty build folder, 8 threads each:
-``make grade-signoff GRADE_SIGNOFF_ARGS=--record``, which ``make signoff`` runs first and which builds and signs off the
-speed grade, and ``make signoff-releases``, which ``make signoff`` runs next and which rebuilds releases 1.0 to 1.2. The
-two parts share no build folder. They were started a minute apart, at 01:57 and 01:58 UTC, because an earlier closing
-run of the same commit was cut off by the machine's shutdown in its second part, with its build folder lost, and
-running the parts side by side left time to land the release.
+Release 2.0 is the speed grade ``ddu_1125`` at a ``clk`` period of 0.888 ns. Its closing run was ``make signoff`` in one
+piece from a clean clone of commit ``d6d2e07`` with an empty build folder, 8 threads, started at 03:30 UTC. The make
+target builds and signs off the speed grade first and then rebuilds releases 1.0 to 1.2 (``make signoff-releases``).
+
+A first run of the same command on the same commit was cut off by the machine's shutdown during its second part, and
+its build folder was lost. A second run, the two parts of ``make signoff`` (``make grade-signoff
+GRADE_SIGNOFF_ARGS=--record`` and ``make signoff-releases``) side by side in another clean clone of ``d6d2e07`` from
+01:57 to 03:15, ended as the closing run did, with the same figures to the last digit: its speed grade's final DEF,
+netlist and abstract were byte for byte the closing run's, and its GDS and SPEF differed only in the dates that their
+writers stamp. Its ``--release`` run, 02:42 to 03:07, also ended in SIGNOFF PASS with 29 checks passed. The records
+below are the closing run's.
 
 Speed grade, from its RTL to sign-off
 -------------------------------------
 
-The speed grade was synthesized from ``rtl_1125/`` at 01:57 and taken through floorplan, grid, placement with its 80
+The speed grade was synthesized from ``rtl_1125/`` at 03:30 and taken through floorplan, grid, placement with its 80
 spare clusters, clock tree, routing, the final stage, GDS, extraction, the hand-off views and the IR drop view.
-``signoff run signoff/ddu_1125.toml --record`` then ran in both modes and every corner, 21 minutes, and wrote the
+``signoff run signoff/ddu_1125.toml --record`` then ran in both modes and every corner, from 03:57 to 04:21, and wrote the
 ``ddu_1125`` rows of ``signoff.csv``, which replace those of the development build of commit ``e01a28d``:
 
 .. code-block:: text
@@ -23,32 +27,32 @@ spare clusters, clock tree, routing, the final stage, GDS, extraction, the hand-
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
    PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 36 s
-   PASS  structure    7 of 7 items passed, 40 s
-   PASS  bench        16 of 16 items passed, 71 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 49 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    2 of 2 items passed, 115 s
-   PASS  placement    4 of 4 items passed, 173 s
-   PASS  coverage     3 of 3 items passed, 200 s
-   PASS  equiv        6 of 6 items passed, 220 s
-   PASS  grid         7 of 7 items passed, 304 s
-   PASS  lvs          7 of 7 items passed, 328 s
-   PASS  parasitics   3 of 3 items passed, 389 s
-   PASS  electrical   13 of 13 items passed, 389 s
-   PASS  slack        36 of 36 items passed, 392 s
-   PASS  corners      14 of 14 items passed, 392 s
-   PASS  power        4 of 4 items passed, 528 s
-   PASS  macros       11 of 11 items passed, 549 s
-   PASS  routing      6 of 6 items passed, 601 s
-   PASS  gatesim      24 of 24 items passed, 761 s
-   PASS  ir           2 of 2 items passed, 762 s
-   PASS  drc          3 of 3 items passed, 980 s
-   PASS  mutants      2 of 2 items passed, 1003 s
-   PASS  exceptions   3 of 3 items passed, 1178 s
-   PASS  constrained  19 of 19 items passed, 1179 s
-   PASS  clocks       16 of 16 items passed, 1179 s
-   PASS  sdc          21 of 21 items passed, 1180 s
-   PASS  rtl          7 of 7 items passed, 1237 s
+   PASS  bench        16 of 16 items passed, 92 s
+   PASS  crossings    2 of 2 items passed, 133 s
+   PASS  coverage     3 of 3 items passed, 195 s
+   PASS  placement    4 of 4 items passed, 253 s
+   PASS  equiv        6 of 6 items passed, 298 s
+   PASS  grid         7 of 7 items passed, 336 s
+   PASS  lvs          7 of 7 items passed, 352 s
+   PASS  power        4 of 4 items passed, 517 s
+   PASS  macros       11 of 11 items passed, 561 s
+   PASS  parasitics   3 of 3 items passed, 599 s
+   PASS  electrical   13 of 13 items passed, 601 s
+   PASS  slack        36 of 36 items passed, 606 s
+   PASS  corners      14 of 14 items passed, 606 s
+   PASS  routing      6 of 6 items passed, 645 s
+   PASS  ir           2 of 2 items passed, 732 s
+   PASS  gatesim      24 of 24 items passed, 832 s
+   PASS  drc          3 of 3 items passed, 957 s
+   PASS  mutants      2 of 2 items passed, 1023 s
+   PASS  rtl          7 of 7 items passed, 1186 s
+   PASS  exceptions   3 of 3 items passed, 1393 s
+   PASS  clocks       16 of 16 items passed, 1395 s
+   PASS  constrained  19 of 19 items passed, 1395 s
+   PASS  sdc          21 of 21 items passed, 1397 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -113,9 +117,10 @@ and the integration notes. The picture ``grade_layout.png`` was drawn from this 
 Releases 1.0 to 1.2, rebuilt
 ----------------------------
 
-``make signoff-releases`` ran from 01:58 to 03:15 in the same clone and build folder. It rebuilt release 1.0 from
-``rtl/`` and held it to its record, ran the release 1.1 ECO and held it to its record, then ran the release 1.2 metal
-ECO, its views and its timing and signed it off with ``--record``:
+``make signoff``'s second part, ``make signoff-releases``, ran from 04:25 to 05:44 in the same clone and build
+folder. It rebuilt release 1.0 from ``rtl/`` and held it to its record, ran the release 1.1 ECO and held it to its
+record, then ran the release 1.2 metal ECO, its views and its timing and signed it off with ``--record``, ending at
+05:44, with make's exit status 0:
 
 .. code-block:: text
 
@@ -125,8 +130,8 @@ ECO, its views and its timing and signed it off with ``--record``:
    PASS  final.def equals release 1.1 (8eaa303917060273)
    PASS  final.v equals release 1.1 (20d6b7f7b4d252e7)
    check_base: PASS, 2 files and 4 figures compared
-   PASS  frozen       12 of 12 items passed, 305 s
-   PASS  rtl          7 of 7 items passed, 1480 s
+   PASS  frozen       12 of 12 items passed, 306 s
+   PASS  rtl          7 of 7 items passed, 1261 s
    PASS  goals        4 of 4 items passed, 0 s
    figures: bench_staging_bytes_per_cycle=61.07 bench_staged_read_latency_cycles=5 synth_cells=54224 die_area_um2=31196 core_area_um2=30382 cell_area_um2=10926 wire_length_um=5.1256e+05 power_mw=58.019 period_ns=1 setup_slack_ns=0.033358 hold_slack_ns=0.015477 timed_endpoints=63372 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS ddu_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -137,14 +142,13 @@ four-state after reset on the RTL and the netlist, 11,906,452 GDS shapes on M1 t
 within 1 ps of sign-off at every endpoint, the spare check (8 of 1,776 used, 12 rules passed) and the proof of the
 ECO netlist against the changed RTL; each selftest failed on its bad input.
 
-
 The ``--release`` run
 ---------------------
 
 ``signoff run signoff/ddu_1125.toml --release --out build/signoff/ddu_1125_release -j 8`` ran on the speed grade's build
 of this closing run, with the ``ddu_1125`` figures that its ``--record`` run had just written to ``signoff.csv``. It ran
-from 02:42 to 03:07, 25 minutes on 8 threads, beside the speed grade's own checks for their first minutes and beside
-``make signoff-releases`` throughout, and ended in SIGNOFF PASS, with the record check holding each recorded figure
+from 04:21 to 04:45, 24 minutes on 8 threads, beside the speed grade's own checks for their first minutes and then
+beside ``make signoff``'s second part, and ended in SIGNOFF PASS, with the record check holding each recorded figure
 to the run's own and the goals check holding the die to the outline goal:
 
 .. code-block:: text
@@ -152,33 +156,33 @@ to the run's own and the goals check holding the die to the outline goal:
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 32 s
-   PASS  structure    7 of 7 items passed, 37 s
-   PASS  bench        16 of 16 items passed, 54 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 48 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    2 of 2 items passed, 111 s
-   PASS  coverage     3 of 3 items passed, 121 s
-   PASS  placement    4 of 4 items passed, 139 s
-   PASS  grid         7 of 7 items passed, 154 s
-   PASS  equiv        6 of 6 items passed, 308 s
-   PASS  macros       11 of 11 items passed, 338 s
-   PASS  lvs          7 of 7 items passed, 345 s
-   PASS  parasitics   3 of 3 items passed, 461 s
-   PASS  electrical   13 of 13 items passed, 462 s
-   PASS  corners      14 of 14 items passed, 465 s
-   PASS  slack        36 of 36 items passed, 466 s
-   PASS  power        4 of 4 items passed, 554 s
-   PASS  gatesim      24 of 24 items passed, 746 s
-   PASS  ir           2 of 2 items passed, 851 s
-   PASS  routing      6 of 6 items passed, 978 s
-   PASS  drc          3 of 3 items passed, 1113 s
-   PASS  mutants      2 of 2 items passed, 1186 s
-   PASS  rtl          7 of 7 items passed, 1418 s
-   PASS  exceptions   3 of 3 items passed, 1504 s
-   PASS  constrained  19 of 19 items passed, 1504 s
-   PASS  clocks       16 of 16 items passed, 1504 s
-   PASS  sdc          21 of 21 items passed, 1506 s
+   PASS  bench        16 of 16 items passed, 87 s
+   PASS  crossings    2 of 2 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  placement    4 of 4 items passed, 301 s
+   PASS  equiv        6 of 6 items passed, 358 s
+   PASS  lvs          7 of 7 items passed, 362 s
+   PASS  grid         7 of 7 items passed, 422 s
+   PASS  macros       11 of 11 items passed, 532 s
+   PASS  parasitics   3 of 3 items passed, 568 s
+   PASS  electrical   13 of 13 items passed, 568 s
+   PASS  corners      14 of 14 items passed, 569 s
+   PASS  slack        36 of 36 items passed, 575 s
+   PASS  power        4 of 4 items passed, 578 s
+   PASS  ir           2 of 2 items passed, 799 s
+   PASS  routing      6 of 6 items passed, 853 s
+   PASS  gatesim      24 of 24 items passed, 889 s
+   PASS  drc          3 of 3 items passed, 1094 s
+   PASS  mutants      2 of 2 items passed, 1160 s
+   PASS  rtl          7 of 7 items passed, 1309 s
+   PASS  exceptions   3 of 3 items passed, 1427 s
+   PASS  clocks       16 of 16 items passed, 1428 s
+   PASS  constrained  19 of 19 items passed, 1428 s
+   PASS  sdc          21 of 21 items passed, 1430 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run

@@ -239,7 +239,7 @@ and fill aside. Overflow and DRC wait for routing.
      - 11,070
      - ``grade_tree.rst``
    * - release 2.0 closing
-     - ``make signoff``'s two parts side by side, clean checkout of ``d6d2e07``, ``--record``
+     - ``make signoff`` from a clean checkout of ``d6d2e07``, ``--record``
      - sign-off, SIGNOFF PASS
      - +28.4
      - 0
