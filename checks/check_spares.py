@@ -84,6 +84,32 @@ def read_list(path):
     return spares
 
 
+def read_marks(path):
+    """Untouchable marks as the layout database holds them: kind, name and 0 or 1 on each line."""
+    marks = {"cell": {}, "net": {}}
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != ["kind", "name", "untouchable"]:
+        raise CheckError(f"{path}: the first line is not the header kind,name,untouchable")
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 3 or row[0] not in marks or row[2] not in ("0", "1"):
+            raise CheckError(f"{path}:{number}: line not understood: {','.join(row)}")
+        if row[1] in marks[row[0]]:
+            raise CheckError(f"{path}:{number}: {row[0]} {row[1]} is listed twice")
+        marks[row[0]][row[1]] = row[2] == "1"
+    return marks
+
+
+def check_marks(spares, layout, marks, report):
+    """Every listed spare cell and every spare net of the layout carries the untouchable mark."""
+    nets = sorted(name for name in layout.nets if name.startswith("spare_"))
+    unmarked = [f"cell {name}" for name in sorted(spares) if not marks["cell"].get(name, False)]
+    unmarked += [f"net {name}" for name in nets if not marks["net"].get(name, False)]
+    report.add("untouchable", bool(spares) and bool(nets) and not unmarked,
+               f"{len(spares)} listed cells and {len(nets)} spare nets of the layout, each marked untouchable in the "
+               f"database" + (f"; {len(unmarked)} not marked, such as {unmarked[0]}" if unmarked else ""))
+
+
 def net_head(lines, first):
     """The net's name and connections, which end where its first property begins."""
     text = first
@@ -434,6 +460,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--targets", default=str(Path(__file__).with_name("targets.toml")))
     parser.add_argument("--start", help="DEF of the start layout, whose every cell must stay in place")
+    parser.add_argument("--marks", help="untouchable marks read from the layout database")
     args = parser.parse_args()
 
     try:
@@ -445,6 +472,8 @@ def main():
         start = read_def(args.start) if args.start else None
         report = Report()
         clusters, worst, used = check(spares, layout, macros, targets, report, start)
+        if args.marks:
+            check_marks(spares, layout, read_marks(args.marks), report)
     except (CheckError, OSError, KeyError, ValueError, StopIteration) as error:
         print(f"FAIL  spare check could not run: {error!r}" if isinstance(error, (KeyError, StopIteration))
               else f"FAIL  spare check could not run: {error}")

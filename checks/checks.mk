@@ -17,10 +17,14 @@ CHECK_LEF ?= $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_2
              $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_PLATFORM)/lef/fakeram7_256x34.lef
 SPARE_LIST ?= build/eco/flow/spares.csv
 SPARE_DEF ?= build/eco/flow/final.def
+SPARE_DB ?=
 
 floorplan_check = python3 -B checks/check_floorplan.py $(1) --lef $(CHECK_LEF) --settings $(CHECK_SETTINGS) \
                   --south-order $(CHECK_SOUTH_ORDER) $(CHECK_FLOORPLAN_ARGS)
 spares_check = python3 -B checks/check_spares.py $(1) $(2) --lef $(CHECK_LEF)
+# $(1) layout database, $(2) marks file; the layout tool's log goes beside the marks
+spare_marks = CHECK_DB=$(1) CHECK_MARKS=$(2) $(call check_layout,checks/spare_marks.tcl) > $(basename $(2)).log 2>&1 \
+              || { tail -20 $(basename $(2)).log; echo "spare marks: $(1) could not be read"; exit 1; }
 prepare_sim = python3 -B checks/prepare_sim.py $(1) --out $(2) --kit-models $(CHECK_PLATFORM)/verilog/stdcell \
               --macro-models $(CHECK_MACRO_MODELS) --lef $(CHECK_LEF)
 
@@ -87,9 +91,13 @@ check-selftest: $(CHECK_PLACED_DEF) $(CHECK_SCAN_NETLIST) $(CHECK_SYNTH_NETLIST)
 	@echo "selftest: 4 passed, 0 failed"
 
 # spare cells of the ECO layout against their list
-check-spares: $(SPARE_LIST) $(SPARE_DEF)
+# with a layout database, also the untouchable mark of every spare cell and spare net
+check-spares: $(SPARE_LIST) $(SPARE_DEF) $(SPARE_DB)
 	mkdir -p $(CHECKS_BUILD)
-	@$(call logged,$(call spares_check,$(SPARE_LIST),$(SPARE_DEF)),$(CHECKS_BUILD)/spares.log)
+ifneq ($(SPARE_DB),)
+	$(call spare_marks,$(SPARE_DB),$(CHECKS_BUILD)/spare_marks.csv)
+endif
+	@$(call logged,$(call spares_check,$(SPARE_LIST),$(SPARE_DEF)) $(if $(SPARE_DB),--marks $(CHECKS_BUILD)/spare_marks.csv),$(CHECKS_BUILD)/spares.log)
 
 check-spares-selftest: $(SPARE_LIST) $(SPARE_DEF)
 	mkdir -p $(CHECK_SELFTEST)
@@ -98,4 +106,13 @@ check-spares-selftest: $(SPARE_LIST) $(SPARE_DEF)
 	python3 -B checks/mutate.py spare-cluster-gone $(SPARE_LIST) $(CHECK_SELFTEST)/spare_cluster_gone.csv
 	python3 -B checks/mutate.py spare-cluster-gone $(SPARE_DEF) $(CHECK_SELFTEST)/spare_cluster_gone.def
 	@$(call expect_failure,$(call spares_check,$(CHECK_SELFTEST)/spare_cluster_gone.csv,$(CHECK_SELFTEST)/spare_cluster_gone.def),FAIL  distance,$(CHECK_SELFTEST)/spare_cluster_gone.log)
-	@echo "selftest: 2 passed, 0 failed"
+ifneq ($(SPARE_DB),)
+	CHECK_DB=$(SPARE_DB) CHECK_SPARE=$$(sed -n 2p $(SPARE_LIST) | cut -d, -f1) CHECK_DB_COPY=$(CHECK_SELFTEST)/spare_unmarked.odb \
+		$(call check_layout,checks/spare_unmark.tcl) > $(CHECK_SELFTEST)/spare_unmark.log 2>&1 \
+		|| { tail -20 $(CHECK_SELFTEST)/spare_unmark.log; exit 1; }
+	grep '^spare unmark:' $(CHECK_SELFTEST)/spare_unmark.log
+	$(call spare_marks,$(CHECK_SELFTEST)/spare_unmarked.odb,$(CHECK_SELFTEST)/spare_unmarked_marks.csv)
+	rm -f $(CHECK_SELFTEST)/spare_unmarked.odb
+	@$(call expect_failure,$(call spares_check,$(SPARE_LIST),$(SPARE_DEF)) --marks $(CHECK_SELFTEST)/spare_unmarked_marks.csv,FAIL  untouchable,$(CHECK_SELFTEST)/spare_unmarked.log)
+endif
+	@echo "selftest: $(if $(SPARE_DB),3,2) passed, 0 failed"

@@ -30,8 +30,9 @@ grade-views: $(ECO2_SRC)/applied
 	$(grade_make) views $(GRADE_FLOW)/spares.csv
 	cp $(GRADE_FLOW)/spares.csv $(GRADE_FLOW)/views/ddu_spares.csv
 
-# spare cells of the final layout against the list that the placement stage wrote
-grade_spares = $(grade_make) SPARE_LIST=$(GRADE_FLOW)/spares.csv SPARE_DEF=$(GRADE_FLOW)/final.def
+# spare cells of the final layout against the list that the placement stage wrote, with their untouchable marks
+grade_spares = $(grade_make) SPARE_LIST=$(GRADE_FLOW)/spares.csv SPARE_DEF=$(GRADE_FLOW)/final.def \
+	SPARE_DB=$(GRADE_FLOW)/final.odb
 
 grade-check-spares:
 	$(grade_spares) check-spares

@@ -155,6 +155,25 @@ and held ``FIRM``, so no repair, resizing or buffering can change them. A query 
 development build found all 1,920 cells and 160 nets still marked, and the closing run's spare check held the final
 layout to the list (11 rules passed, 1,920 cells, the farthest point of the rows 18.32 um from a free spare logic cell).
 
+The spare check now also reads the mark from the layout database in every build of the speed grade. ``make
+grade-check-spares`` has the layout tool write the untouchable mark of every cell and net named ``spare_*`` in
+``final.odb`` (``checks/spare_marks.tcl``), and a twelfth rule fails where a listed spare cell or a spare net of the final
+layout lacks it. Its selftest clears the mark of the first listed spare in a copy of the database
+(``checks/spare_unmark.tcl``) and must see the rule fail. Both were run on the build of release 2.0's closing run, whose
+layout comes from the sources of commit ``d6d2e07``:
+
+.. code-block:: text
+
+   PASS  untouchable     1920 listed cells and 160 spare nets of the layout, each marked untouchable in the database
+   spares: 80 clusters, 1920 cells, 0 used, farthest point of the rows 18.32 um from a free spare logic cell; 12 passed, 0 failed
+
+   spare unmark: spare_00_aoi21_0 untouchable 0
+   selftest: spare_unmarked failed on its bad input: FAIL  untouchable
+   selftest: 3 passed, 0 failed
+
+The failing line of the selftest reads ``1 not marked, such as cell spare_00_aoi21_0``. A database that the layout tool
+cannot read, or a marks line other than a kind, a name and 0 or 1, stops the check with a failure.
+
 The placement stage's constraint check no longer reads the timer's report text. It takes the register clock pins
 that no clock reaches from the timer by query, and passes them only if each is the clock pin of a spare flop; the
 timer's other constraint checks run as before. ``make grade-check-constraints-selftest`` shows it passing on the
