@@ -18,8 +18,8 @@ default_goal := $(.DEFAULT_GOAL)
 
 include tools/tests.mk
 
-.PHONY: test bench-mutants equivalence final-equivalence eco-equivalence eco-equivalence-selftest eco2-equivalence \
-	eco2-equivalence-selftest ci
+.PHONY: test bench-mutants grade-survivors equivalence final-equivalence eco-equivalence eco-equivalence-selftest \
+	eco2-equivalence eco2-equivalence-selftest ci
 
 # testbench and design checks by the sign-off command
 # the last line is read as well as the exit code, so that a run which stops before its verdict fails.
@@ -32,6 +32,14 @@ test:
 # each survivor of the mutant draws, written by hand into a copy of release 1.2's RTL, fails the test written for it
 bench-mutants:
 	SELFTEST_OUT=$(CI_BUILD)/bench_mutants CI_THREADS=$(CI_THREADS) sh tests/mutants/run.sh
+
+# the speed grade's survivors of the draws with --seed 3 to --seed 6, each rebuilt in its own copy of rtl_1125/ and
+# compared with the design at the ports and by the watches of their reasons; not part of CI
+GRADE_SURVIVORS_OUT ?= build/grade_survivors
+GRADE_SURVIVORS_THREADS ?= 4
+
+grade-survivors: $$(ECO2_SRC)/applied
+	GRADE_SURVIVORS_OUT=$(GRADE_SURVIVORS_OUT) THREADS=$(GRADE_SURVIVORS_THREADS) sh tests/survivors/run.sh
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(GATE_PROOF)/job.yaml $(PLACE_PROOF)/job.yaml

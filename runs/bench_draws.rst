@@ -200,26 +200,30 @@ Survivor 29 of ``--seed 3`` names no line. The draw's mutated netlist puts it in
 ``ready[45]`` (``ddu_stage_tags.sv``, line 117), which then loads ``4'b0010``. Survivor 11 of ``--seed 4`` sits in the
 call of ``first_of_64`` that chooses the next tag while a read is issued.
 
-Each survivor was compared at the ports with the design. The draw's own bench was built again with a module bound into
-``ddu_tb`` that printed every output at each ``clk`` edge where one changed, and the twelve runs were repeated with the
-design and with the mutant. Eight survivors gave traces equal to the design's in all twelve runs. The read tag past tag
-21 changed ``l2_rd_req_tag`` alone, in three runs (``+test=uncontended,...``, ``+test=l4_reset_returns,...`` and
-``+test=random``), where 10, 65 and 48 reads were presented with another free tag at the same address and in the same
-cycle. A mutant caught by the draw (``--seed 4``, mutant 0) changed the traces of ten runs, which shows that the
-comparison sees a change.
+Each survivor is compared at the ports with the design by ``make grade-survivors`` (``runs/grade_survivors.rst``),
+which writes every survivor into its own copy of ``rtl_1125/``, binds into ``ddu_tb`` a module that prints every output
+at each ``clk`` edge where one changed, and repeats the twelve runs with the design and with each mutant. Eight
+survivors gave traces equal to the design's in all twelve runs. The read tag past tag 21 changed ``l2_rd_req_tag``
+alone, in three runs (``+test=uncontended,...``, ``+test=l4_reset_returns,...`` and ``+test=random``), where 10, 65 and
+44 reads were presented with another free tag at the same address and in the same cycle. A mutant caught by the draw
+(``--seed 4``, mutant 0) changed the traces of ten runs, which shows that the comparison sees a change. The note of
+survivor 0 of ``--seed 5`` names the shared clock net after the first gate of lane 0, and the draw's netlist places the
+change in the gate of read tag entry 13, as its reason says.
 
-Six survivors differ from the design only in a state that their reasons show to be unreachable. That step of each reason
-was also watched in the twelve runs, with a copy of ``rtl_1125/`` that printed a line whenever the state was reached.
-Apart from one line at time 0 in each run, before the first ``rst_n``, from the unpack stage's registers at their random
-start values, none was printed: no request, reservation, fill, expansion or unpin reached the staging tags between
-``rst_n`` and the end of the start-up sweep, the staged-read queue never held more than 4 reads, the cache update never
-checked an invalid entry, no tracker entry was waiting in the two cycles before its stamp flag loads, and the unpack
-stage's tile registers would have stored their own values in every busy cycle after phase 0. An entry was opened and
-another released in the same cycle 29 times, never the same entry.
+The step of each reason that rules a state out is watched in the same runs by further modules bound into ``ddu_tb``,
+which print a line whenever the state is reached after the first ``rst_n``. None was printed for the design or any
+survivor: no request, reservation, fill, expansion or unpin reached the staging tags between ``rst_n`` and the end of
+the start-up sweep, the staged-read queue never held more than 4 reads, the metadata SRAM's output was used only after
+its user's own read, no read tag was issued while in flight, the cache update never checked an invalid entry, no
+tracker entry was waiting before its stamp flag loaded, the enable of read tag entry 13 was never 1 in two cycles
+running, and the unpack stage's tile registers would have stored their own values in every busy cycle after phase 0.
+An entry was opened and another released in the same cycle 29 times, never the same entry. A mutant caught by its draw
+(``--seed 6``, mutant 92, ``read_space`` stuck at 1) reached the queue's watch in nine runs.
 
 The reasons of ``tb/README.rst`` (Survivors) were checked against ``rtl_1125/``, whose lines are release 1.2's, and no
 survivor changes a behaviour that the specification or the interface manual defines. So no new check was written, the
-speed grade's bench list is unchanged, and no draw was repeated.
+speed grade's bench list is unchanged. The four draws were later run again to read each survivor's exact change for
+``make grade-survivors``, and gave the same figures and survivors (``runs/grade_survivors.rst``).
 
 The bench and coverage of the speed grade were run again on the same checkout, ``signoff run signoff/ddu_1125.toml
 --only lock,design,bench,coverage -j 4``:

@@ -276,3 +276,4 @@ the tree stage's fixes, and ``release_2.0.rst`` records release 2.0's closing ru
 ``bench_draws.rst`` records six draws of mutants on release 1.2's sources before and after the tests added for their
 survivors, the speed grade's draws with ``--seed 3`` to ``--seed 6``, and the protocol models' runs at four
 sectors. No layout was run for it.
+``grade_survivors.rst`` records ``make grade-survivors`` on the nine survivors of the speed grade's draws.
