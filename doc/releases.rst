@@ -530,8 +530,11 @@ Surviving mutants
 
 Nine mutants survive the speed grade's draws with ``--seed 3`` to ``--seed 6``, the same as release 1.2's, and three
 its default draw. Each is listed with the reason why no check written from the specification sees it (``tb/README.rst``,
-Survivors). The port traces and state watches that support those reasons were run with harnesses that are not
-committed (``runs/bench_draws.rst``), and draws beyond ``--seed 6`` were not run. Sixteen mutants survive the six
+Survivors). ``make grade-survivors`` writes each of the nine into its own copy of ``rtl_1125/`` and runs the port
+traces and the watches behind their reasons over the twelve runs. In its run on release 2.0's sources no watch was
+reached, and only the read tag past tag 21 changed an output, ``l2_rd_req_tag``, as its reason allows
+(``runs/grade_survivors.rst``). The mutants are written into the RTL by hand from the draws' netlists, and only one of
+them prints a line that shows it in place. Draws beyond ``--seed 6`` were not run. Sixteen mutants survive the six
 draws on release 1.2's sources in all.
 
 DRC windows
@@ -579,7 +582,8 @@ Testbench limits
 The testbench bounds ``STATUS`` bit 3 by a window rather than the exact release cycle, ``cache_fill_pace`` passed
 the design with 2 cycles to spare in its four-waiter form, and ``slot_replacement_order`` sees its two mutants only
 because the replacement order starts at slot 0 after ``rst_n``. ``make bench-mutants`` cannot carry the gated clock
-of one read tag entry, and that survivor was compared by hand.
+of one read tag entry, since its table holds only mutants that must fail. ``make grade-survivors`` writes that survivor
+with a guard on the instance's name and compares it at the ports.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -646,6 +650,10 @@ Surfbird-DDU, section Building and testing.
        ``rumur``)
    * - ``make bench-mutants``
      - the survivors of the mutant draws written into a copy of release 1.2's sources, each failing its test
+   * - ``make grade-survivors``
+     - the nine survivors of the speed grade's draws with ``--seed 3`` to ``--seed 6``, each written into its own copy
+       of ``rtl_1125/``, with port traces and state watches over the twelve runs, outside CI (about 3 minutes on 8
+       threads, ``GRADE_SURVIVORS_THREADS=8``)
    * - ``make check-floorplan check-scan check-xprop``
      - the project's own checks of floorplan and scan targets, the scan shift and unknown outputs after reset (the GDS
        layer check runs with ``make gds``, the hand-off SDC check with ``make check-handoff-sdc``)
