@@ -594,10 +594,11 @@ staged-data check (``model/README.rst``).
 CI
 ~~
 
-CI (``.ci/run``) took 922 s, 17 steps passed, at commit ``14ce657`` in a fresh clone with an empty ``HOME``. It runs
-the test command and ``make bench-mutants``, the bench of releases 1.1 and 1.2 and of the speed grade, both grades'
-flows through placement with their proofs, early checks and floorplan checks, and the constraint check's selftest on
-the speed grade's placement, but no mutant draw other than release 1.0's default one and no layout beyond placement.
+CI (``.ci/run``) took 594 s, 17 steps passed, at commit ``e72c560`` in a fresh clone with an empty ``HOME`` (922 s
+at ``14ce657``). It runs the test command and ``make bench-mutants``, the bench of releases 1.1 and 1.2 and of the
+speed grade, both grades' flows through placement with their proofs, early checks and floorplan checks, and the
+constraint check's selftest on the speed grade's placement, but no mutant draw other than release 1.0's default one
+and no layout beyond placement.
 
 Make targets
 ------------
