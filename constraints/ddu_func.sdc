@@ -71,6 +71,13 @@ set clk_half [expr {$clk_period / 2}]
 set ctl_clk_half $clk_period
 set_input_delay {*}$clk_outside -max $clk_half [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+
+# rst_n reaches the AXI4-Lite readies through a gate alone. The chip changes rst_n only just after a rising
+# edge of ctl_clk, so the path starts one clk period before the clk edge that the timer would launch it from.
+set axil_readies [get_ports {axil_awready axil_wready axil_arready}]
+set_multicycle_path -setup -start 2 -from [get_ports rst_n] -to $axil_readies
+# the hold check stays at the ctl_clk edge that launches rst_n
+set_multicycle_path -hold -start 1 -from [get_ports rst_n] -to $axil_readies
 set_input_delay {*}$ctl_clk_outside -max $ctl_clk_half [get_ports ctl_rst_n]
 set_input_delay {*}$ctl_clk_outside -min 0 [get_ports ctl_rst_n]
 set_input_delay {*}$clk_outside -max $clk_half [get_ports {scan_en scan_in[*]}]

@@ -160,6 +160,33 @@ eco2-test: $(ECO2_SRC)/applied
 eco2-test-selftest:
 	SELFTEST_OUT=$(ECO2_BUILD)/selftest CI_THREADS=$(CI_THREADS) sh eco/writeback_disable/selftest.sh
 
+# the return buffer's judgement and the AXI4-Lite readies under rst_n, after both earlier changes. Both grades
+# are laid out afresh from sources with this change, so the ECO stages of releases 1.1 and 1.2 are not rebuilt.
+ECO3_CHANGES := writeback_pending writeback_disable port_acceptance
+ECO3_BUILD := build/eco3
+ECO3_SRC := $(ECO3_BUILD)/src
+ECO3_PATCHES := $(foreach change,$(ECO3_CHANGES),eco/$(change)/change.patch)
+ECO3_RTL = $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL))
+ECO3_SYNTH_RTL = $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(SYNTH_RTL))
+
+.PHONY: eco3-src eco3-test-selftest
+
+$(ECO3_BUILD)/src.sha: FORCE
+	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(ECO3_PATCHES),$(ECO3_CHANGES))
+
+$(ECO3_SRC)/applied: $(ECO3_BUILD)/src.sha
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl tb $(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	printf '%s\n' $(ECO3_PATCHES) > $@
+
+eco3-src: $(ECO3_SRC)/applied
+
+# the new tests shown failing on release 1.2's RTL
+eco3-test-selftest:
+	SELFTEST_OUT=$(ECO3_BUILD)/selftest CI_THREADS=$(CI_THREADS) sh eco/port_acceptance/selftest.sh
+
 # synthesis of the release 1.2 sources with the release's settings, for the equivalence checks
 ECO2_FLOW := $(ECO2_BUILD)/flow
 ECO2_SYNTH_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(SYNTH_RTL))

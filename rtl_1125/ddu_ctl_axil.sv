@@ -35,6 +35,9 @@ module ddu_ctl_axil (
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic        down;
+  logic        aw_ready_held;
+  logic        w_ready_held;
+  logic        ar_ready_held;
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
@@ -60,6 +63,12 @@ module ddu_ctl_axil (
   // the unit's reset, stretched so that a one-cycle pulse reaches an edge of ctl_clk
   assign down = !rst_n || unit_reset_seen;
 
+  // rst_n reaches the readies without a register, so that no access is taken at the ctl_clk edge after the
+  // unit enters reset. the chip changes rst_n only just after a ctl_clk edge, which leaves the path a clk cycle
+  assign axil_awready = aw_ready_held && rst_n;
+  assign axil_wready = w_ready_held && rst_n;
+  assign axil_arready = ar_ready_held && rst_n;
+
   assign aw_take = axil_awvalid && axil_awready;
   assign w_take = axil_wvalid && axil_wready;
   assign ar_take = axil_arvalid && axil_arready;
@@ -82,18 +91,18 @@ module ddu_ctl_axil (
       write_aborted <= 1'b0;
       read_aborted <= 1'b0;
       access_request <= 1'b0;
-      axil_awready <= 1'b0;
-      axil_wready <= 1'b0;
-      axil_arready <= 1'b0;
+      aw_ready_held <= 1'b0;
+      w_ready_held <= 1'b0;
+      ar_ready_held <= 1'b0;
       axil_bvalid <= 1'b0;
       axil_rvalid <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      axil_awready <= !down && !aw_full_next;
-      axil_wready <= !down && !w_full_next;
-      axil_arready <= !down && !ar_full_next;
+      aw_ready_held <= !down && !aw_full_next;
+      w_ready_held <= !down && !w_full_next;
+      ar_ready_held <= !down && !ar_full_next;
 
       if (down) begin
         access_request <= 1'b0;

@@ -81,15 +81,19 @@ module ddu_fetch
 
   // tags
   logic [63:0]  in_flight;
+  logic [63:0]  awaited;
   logic [12:0]  tag_entry [64];
   logic [6:0]   free_tag;
   logic [6:0]   free_tag_next;
 
   // return buffer
+  logic         take_live;
   logic         head_valid;
+  logic         head_live;
   logic [5:0]   head_tag;
   logic [511:0] head_data;
   logic         skid_valid;
+  logic         skid_live;
   logic [5:0]   skid_tag;
   logic         unused_return_kind;
   logic [511:0] skid_data;
@@ -99,7 +103,6 @@ module ddu_fetch
   logic         skid_load;
   logic         skid_valid_next;
   logic [12:0]  head_entry;
-  logic         head_live;
   logic [2:0]   forms_pending;
 
   // miss table
@@ -265,6 +268,21 @@ module ddu_fetch
     end
   end
 
+  // a tag stays allocated until its return leaves the buffer, but the read is awaited only from the L2's
+  // acceptance to its return's handshake, so that a second return with the tag is dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaited <= '0;
+    end else begin
+      if (l2_rd_req_valid && l2_rd_req_ready) begin
+        awaited[l2_rd_req_tag[5:0]] <= 1'b1;
+      end
+      if (take && take_live) begin
+        awaited[l2_rd_ret_tag[5:0]] <= 1'b0;
+      end
+    end
+  end
+
   for (genvar t = 0; t < 64; t++) begin : g_tag
     ddu_gated_register #(
       .WIDTH (13)
@@ -279,6 +297,10 @@ module ddu_fetch
 
   // return buffer: head register with a skid behind it
   assign take = l2_rd_ret_valid && l2_rd_ret_ready;
+
+  // a return is judged at its handshake, and the judgement travels with it through the head and the skid
+  assign take_live = awaited[l2_rd_ret_tag[5:0]];
+
   assign head_load = !head_valid || consume;
   assign skid_load = take && head_valid && !consume;
   assign skid_valid_next = skid_load || (skid_valid && !head_load) || (skid_valid && head_load && take);
@@ -298,23 +320,23 @@ module ddu_fetch
   end
 
   ddu_gated_register #(
-    .WIDTH (518)
+    .WIDTH (519)
   ) u_head (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (head_load && (skid_valid || take)),
-    .d       (skid_valid ? {skid_tag, skid_data} : {l2_rd_ret_tag[5:0], l2_rd_ret_data}),
-    .q       ({head_tag, head_data})
+    .d       (skid_valid ? {skid_live, skid_tag, skid_data} : {take_live, l2_rd_ret_tag[5:0], l2_rd_ret_data}),
+    .q       ({head_live, head_tag, head_data})
   );
 
   ddu_gated_register #(
-    .WIDTH (518)
+    .WIDTH (519)
   ) u_skid (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (take && (skid_valid ? head_load : !head_load)),
-    .d       ({l2_rd_ret_tag[5:0], l2_rd_ret_data}),
-    .q       ({skid_tag, skid_data})
+    .d       ({take_live, l2_rd_ret_tag[5:0], l2_rd_ret_data}),
+    .q       ({skid_live, skid_tag, skid_data})
   );
 
   // dispatch, by the tag's index alone
@@ -322,7 +344,6 @@ module ddu_fetch
   assign head_entry = tag_entry[head_tag];
   assign return_data = head_data;
 
-  assign head_live = in_flight[head_tag];
   assign meta_fill_valid = head_valid && head_live && head_entry[12:11] == READ_META;
   assign form_valid = head_valid && head_live && head_entry[12:11] == READ_FORM;
   assign sector_valid = head_valid && head_live && head_entry[12:11] == READ_SECTOR;

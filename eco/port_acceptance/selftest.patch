@@ -1,0 +1,32 @@
+--- a/rtl/ddu_fetch.sv
++++ b/rtl/ddu_fetch.sv
+@@ -298,8 +298,18 @@
+   // return buffer: head register with a skid behind it
+   assign take = l2_rd_ret_valid && l2_rd_ret_ready;
+ 
++  // bad inputs for the return tests, chosen by +bad_input=N; without it the design is kept
++  int bad_input;
++
++  initial if (!$value$plusargs("bad_input=%d", bad_input)) bad_input = 0;
++
+   // a return is judged at its handshake, and the judgement travels with it through the head and the skid
+-  assign take_live = awaited[l2_rd_ret_tag[5:0]];
++  always_comb begin
++    case (bad_input)
++      1: take_live = in_flight[l2_rd_ret_tag[5:0]] && !(l2_rd_req_valid && l2_rd_req_tag[5:0] == l2_rd_ret_tag[5:0]);
++      default: take_live = awaited[l2_rd_ret_tag[5:0]];
++    endcase
++  end
+ 
+   assign head_load = !head_valid || consume;
+   assign skid_load = take && head_valid && !consume;
+@@ -325,7 +335,8 @@
+     .clk     (clk),
+     .scan_en (scan_en),
+     .enable  (head_load && (skid_valid || take)),
+-    .d       (skid_valid ? {skid_live, skid_tag, skid_data} : {take_live, l2_rd_ret_tag[5:0], l2_rd_ret_data}),
++    .d       (skid_valid ? {bad_input == 2 ? awaited[skid_tag] || in_flight[skid_tag] : skid_live, skid_tag, skid_data}
++                          : {take_live, l2_rd_ret_tag[5:0], l2_rd_ret_data}),
+     .q       ({head_live, head_tag, head_data})
+   );
+ 
