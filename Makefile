@@ -174,9 +174,9 @@ signoff-base: views
 			check-handoff-sdc-selftest || status=1; \
 		exit $$status
 
-# release 2.0 sign-off: the speed grade from its sources to its views, its sign-off and own checks, then
-# releases 1.0 to 1.2 as above; each writes its row of runs/signoff.csv
+# sign-off of both grades, each from its sources to its views, the sign-off command and its own checks; each
+# writes its rows of runs/signoff.csv. Releases 1.0 to 1.2 are rebuilt only at the commit that the README names.
 .PHONY: signoff
 signoff:
-	$(MAKE) grade-signoff GRADE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; status=$$?; \
-		$(MAKE) signoff-releases || status=1; exit $$status
+	$(MAKE) grade-signoff GRADE=1000 GRADE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)"; status=$$?; \
+		$(MAKE) grade-signoff GRADE=1125 GRADE_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; exit $$status

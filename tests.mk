@@ -21,11 +21,11 @@ include tools/tests.mk
 .PHONY: test bench-mutants grade-survivors equivalence final-equivalence eco-equivalence eco-equivalence-selftest \
 	eco2-equivalence eco2-equivalence-selftest ci
 
-# testbench and design checks by the sign-off command
+# testbench and design checks by the sign-off command, on the 1.0 GHz grade's sources
 # the last line is read as well as the exit code, so that a run which stops before its verdict fails.
-test:
+test: $$(ECO3_SRC)/applied
 	mkdir -p $(CI_BUILD)
-	signoff run signoff/ddu.toml --only $(TEST_CHECKS) --out $(CI_BUILD)/test -j $(CI_THREADS) > $(CI_BUILD)/test.log 2>&1; \
+	signoff run signoff/ddu_1000.toml --only $(TEST_CHECKS) --out $(CI_BUILD)/test -j $(CI_THREADS) > $(CI_BUILD)/test.log 2>&1; \
 		status=$$?; tail -20 $(CI_BUILD)/test.log; test $$status -eq 0 || exit $$status; \
 		tail -1 $(CI_BUILD)/test.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) ' || { echo "test: no verdict"; exit 1; }
 

@@ -1,11 +1,15 @@
 Engineering changes
 ===================
 
-Release 1.0 (commit ``2298687``) is the signed-off layout, and every later change to the block is made on it by an
-engineering change order (ECO) that moves no placed cell. The sources in ``rtl/``, ``tb/``, ``flow/`` and the sign-off
-configuration ``signoff/ddu.toml`` stay at release 1.0, so that ``make`` still rebuilds the start layout, byte for
-byte, and ``make signoff-base`` still signs it off. Each change is a folder here, and the changes are applied in the
-order of ``ECO_CHANGES`` (release 1.1) or ``ECO2_CHANGES`` (release 1.2) in ``eco/eco.mk``.
+Release 1.0 (commit ``2298687``) is the first signed-off layout of the 1.0 GHz grade. The sources in ``rtl/``, ``tb/``
+and ``flow/`` stay at release 1.0, and every later change to the block's function is a folder here whose patch make applies to
+copies of ``rtl/`` and ``tb/``, in the order of ``ECO_CHANGES`` (release 1.1), ``ECO2_CHANGES`` (release 1.2) or
+``ECO3_CHANGES`` (the third change) in ``eco/eco.mk``. Releases 1.1 and 1.2 made their changes on the release 1.0 layout by
+engineering change orders (ECO) that moved no placed cell, as described below. The third change, ``port_acceptance``, is not an
+ECO. The 1.0 GHz grade is laid out afresh from the sources with all three patches, by the flow of the 1.125 GHz grade on release
+1.0's outline (``make grade-signoff GRADE=1000``, signed off as ``ddu_1000``). The ECO stages, the rebuilt releases 1.0 to 1.2
+and their checks (``make signoff-base``, ``make signoff-releases`` and the targets they call) are outside the build and CI
+from then on, and run at commit ``e3dfa47e4b71c894e4941c9302e2a0d98ebed912``.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +57,11 @@ Changes
      - 1.2
      - a new register on a spare flop
      - ``CTRL`` bit 2 stops the write-back of tiles found while it is set (Surfbird-DDU interface, Write-back disable)
+   * - ``port_acceptance``
+     - both grades' new layouts
+     - ``u_fetch.u_head``, ``u_fetch.u_skid`` one bit wider
+     - an L2 return is judged at its handshake, and the AXI4-Lite readies are gated by ``rst_n`` (Surfbird-DDU interface,
+       L2 ports and Reset)
 
 The stage
 ---------
@@ -134,5 +143,4 @@ so the project's proof gives it the register's name in its own copy of the netli
 The next change
 ---------------
 
-The next change takes its own folder with its patch, and is added after ``writeback_disable``. Once the base masks
-are cut, it must be made as a patch at the point of change.
+The next change takes its own folder with its patch, and is added after ``port_acceptance``, in ``rtl_1125/`` as well.
