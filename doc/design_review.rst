@@ -133,9 +133,10 @@ Second review
    * - R6
      - The AXI4-Lite slave accepted writes while the registers behind it were in reset.
      - serious
-     - The AXI4-Lite ready outputs are 0 while either reset is active; an access accepted before ``rst_n`` fell is answered with
-       SLVERR and no effect.
-     - test ``r6_axi_in_reset``
+     - The AXI4-Lite ready outputs are gated by ``rst_n``, so they are 0 at every ``ctl_clk`` edge at which either reset is
+       active, and the chip changes ``rst_n`` only just after a ``ctl_clk`` edge. An access accepted before ``rst_n`` fell is
+       answered with SLVERR and no effect.
+     - tests ``r6_axi_in_reset`` and ``axi_ready_in_reset``
 
 Release 1.1 review
 ------------------

@@ -182,15 +182,19 @@ Resets
 ------
 
 Both resets are synchronous and active low, and the block has no reset synchronizer. Each must be asserted and released
-by a register on its clock within its budget above. Either reset may be asserted alone, in the middle of traffic.
+by a register on ``ctl_clk`` within its budget above, counted from a rising edge of ``ctl_clk``, so ``rst_n`` changes only
+in the first ``clk`` period of a ``ctl_clk`` period. The reason is that ``rst_n`` gates the AXI4-Lite ready outputs without
+a register, so that no access is accepted once the unit is in reset, and the AXI4-Lite master must see them fall within its
+budget before the next ``ctl_clk`` edge. A ``clk`` register may drive ``rst_n`` instead if it changes only at the ``clk``
+edges at which ``ctl_clk`` rises. Either reset may be asserted alone, in the middle of traffic.
 
 ``rst_n``
 ~~~~~~~~~
 
-#. ``rst_n`` is asserted. From the first ``clk`` edge at which it is sampled 0, the unit accepts nothing, its valid
-   and credit outputs and ``l2_rd_ret_ready`` are 0, and the AXI4-Lite ready and valid outputs follow from the next
-   ``ctl_clk`` edge (the same edge when the two coincide). Traffic in progress is dropped, and the configuration
-   registers, counters, ``RETIRED_EPOCH`` and ``EPOCH_KNOWN`` are cleared.
+#. ``rst_n`` is asserted. The AXI4-Lite ready outputs fall with it. From the first ``clk`` edge at which it is sampled
+   0, the unit accepts nothing, its valid and credit outputs and ``l2_rd_ret_ready`` are 0, and the AXI4-Lite valid
+   outputs follow from the next ``ctl_clk`` edge. Traffic in progress is dropped, and the configuration registers,
+   counters, ``RETIRED_EPOCH`` and ``EPOCH_KNOWN`` are cleared.
 #. The same reset must reach the L2 port for this unit, which discards the unit's reads in flight while it is low,
    and the sampler's request credit counter.
 #. ``rst_n`` is released. The unit invalidates its metadata cache and staging tags, in 130 cycles or fewer. An

@@ -398,8 +398,9 @@ Read tags
 
 ``l2_rd_req_tag[5:0]`` identifies one of at most 64 reads in flight. ``l2_rd_req_tag[6]`` gives the kind of read: 1 for a metadata
 line, 0 for a compressed form or a sector. The L2 returns the tag unchanged, and the unit identifies the read by ``[5:0]`` alone. A
-return whose tag names no read in flight is accepted and dropped. The L2 may return reads in any order, except that reads and writes
-to one line are performed in the order that the L2 accepted them.
+read is in flight from its request's handshake to its return's handshake, and a return whose tag names no read in flight is
+accepted and dropped. The L2 may return reads in any order, except that reads and writes to one line are performed in the order
+that the L2 accepted them.
 
 The L2 port for this unit takes ``rst_n``: while it is low, the L2 discards this unit's reads not yet returned and presents no return.
 A tag can therefore be reused in the first cycle after a reset. ``l2_rd_ret_ready`` is 0 while ``rst_n`` is 0, and otherwise may be 0
@@ -606,17 +607,19 @@ Reset
      - the AXI4-Lite interface: any access in progress is dropped without a response
      - all of the unit's traffic, registers and counters
 
-While ``rst_n`` is 0 the unit accepts nothing. Every output is registered, so the outputs follow the reset one edge late: from the
-first edge at which ``rst_n`` is sampled 0 until the first edge at which it is sampled 1 again, ``l2_rd_ret_ready`` is 0, and
-``samp_req_credit``, ``samp_ret_valid``, ``l2_rd_req_valid`` and ``l2_wr_valid`` are 0. A transfer completed at the edge at which
-``rst_n`` is first sampled 0 belongs to the traffic that the reset drops.
+While ``rst_n`` is 0 the unit accepts nothing. The outputs on ``clk`` are registered, so they follow the reset one edge late:
+from the first edge at which ``rst_n`` is sampled 0 until the first edge at which it is sampled 1 again, ``l2_rd_ret_ready`` is
+0, and ``samp_req_credit``, ``samp_ret_valid``, ``l2_rd_req_valid`` and ``l2_wr_valid`` are 0. A transfer completed at the edge at
+which ``rst_n`` is first sampled 0 belongs to the traffic that the reset drops.
 
-The AXI4-Lite slave follows ``rst_n`` at ``ctl_clk`` edges. Call E the first ``ctl_clk`` edge after the ``clk`` edge at which ``rst_n``
-is first sampled 0 (the same edge when both coincide). An access accepted at or before E and not yet answered is answered after
-``rst_n`` rises, with SLVERR and no effect. After E, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
-``axil_rvalid`` are 0 until ``rst_n`` has been sampled 1 again. An access presented while ``rst_n`` is 0 waits, and is accepted and
-performed normally afterwards. ``ctl_rst_n`` acts alike on the AXI4-Lite ready and valid outputs, from the first ``ctl_clk`` edge at
-which it is sampled 0.
+``axil_awready``, ``axil_wready`` and ``axil_arready`` are gated by ``rst_n`` itself, so no AXI4-Lite request is accepted at any
+``ctl_clk`` edge at which ``rst_n`` is 0. They stay 0 until the first ``ctl_clk`` edge after the ``clk`` edge at which ``rst_n``
+is sampled 1 again. An access presented while ``rst_n`` is 0 waits, and is accepted and performed normally afterwards. An access
+accepted before ``rst_n`` fell and not yet answered is answered after ``rst_n`` rises, with SLVERR and no effect. A write of
+which only the address or only the data had been accepted is treated alike once its other half arrives. ``axil_bvalid`` and
+``axil_rvalid`` are 0 after the first ``ctl_clk`` edge at which ``rst_n`` is 0, until the readies return. ``ctl_rst_n`` acts
+alike on the AXI4-Lite ready and valid outputs, from the first ``ctl_clk`` edge at which it is sampled 0. The chip must change
+``rst_n`` only just after a rising edge of ``ctl_clk`` (Surfbird-DDU integration notes, Resets).
 
 A write-back cut by ``rst_n`` before its metadata write's handshake leaves the tile in state planes, and its sectors hold either old
 data or correct depth, so the tile reads correctly afterwards. A cut after the handshake leaves it expanded.

@@ -330,8 +330,8 @@ have no asynchronous reset.
        kept, and write-backs continue with the same base addresses.
 
 While a domain is in reset its ports accept nothing. Because the registers behind the AXI4-Lite slave are in the ``clk`` domain, the
-slave's ready outputs are also held at 0 while ``rst_n`` is low, and an access that it accepted before ``rst_n`` fell is answered
-with SLVERR once ``rst_n`` rises.
+slave's ready outputs are gated by ``rst_n`` and are 0 while it is low, and an access that the slave accepted before ``rst_n`` fell
+is answered with SLVERR once ``rst_n`` rises.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clock ports carry the 100 MHz scan clock. Full scan has
 20 chains, balanced to within one flop where the domains allow, and a chain that changes clock tree has a lockup latch. The scan enable
