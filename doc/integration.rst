@@ -225,9 +225,9 @@ Three rules bind the chip and its software:
 - The backend sends its latest retired epoch again after each end of ``rst_n``, since the unit keeps no epoch across
   the reset.
 
-From release 1.1, ``STATUS`` bit 3 (``WRITEBACK_PENDING``) reads 1 while a tracker entry is open. While
-``INVALIDATE`` waits with ``BUSY`` at 1, software can then tell a unit that waits for the backend's epoch
-notifications (bit 3 at 1) from one that waits for the L2 (bit 3 at 0). Release 1.0 reads the bit as 0.
+From release 1.1, ``STATUS`` bit 3 (``WRITEBACK_PENDING``) reads 1 while a tracker entry is open. When
+``INVALIDATE`` waits with ``BUSY`` at 1, the bit is 1 while a tile waits for its epoch or for its writes at
+``l2_wr``, and 0 while the unit waits for L2 reads or for its own invalidation. Release 1.0 reads the bit as 0.
 
 The full rules are in Surfbird-DDU interface, sections Start-up and invalidation, Reset and Epoch notifications.
 

@@ -215,7 +215,10 @@ An entry is 64 bits, at bits ``64k+63:64k`` of its line for ``k = t mod 8``.
    * - 4:2
      - count
      - plane count, 1 to 4 when the state is planes
-   * - 31:5
+   * - 7:5
+     - reserved
+     - written 0 by the write-back
+   * - 31:8
      - reserved
      - read as found, never written
    * - 63:32
@@ -255,7 +258,8 @@ Format errors
 A tile in state planes has a format error if its count is 0 or above 4, or if any selector names a plane at or beyond the count.
 Such a tile is still expanded and returned. A sample whose selector is not below the count (every sample, for a count of 0 or
 above 4) is returned as +0.0, and the other samples as normal. The tile is never written back, its memory is left unchanged, and
-``FORMAT_ERRORS`` counts it once. A tile in the reserved state 3 is served as clear, and ``FORMAT_ERRORS`` counts each request that finds it.
+``FORMAT_ERRORS`` counts each expansion of such a tile once. A tile in the reserved state 3 is served as clear, and
+``FORMAT_ERRORS`` counts each request that finds it.
 
 Sampler request and return
 --------------------------
@@ -441,13 +445,15 @@ ignored: every write is of a whole register.
      - rw
      - 0
      - bit 0 ``ENABLE``, bit 1 ``INVALIDATE`` (write 1 to start, reads 0), bit 2 ``WRITEBACK_DISABLE`` (tiles found
-       are not written back, from release 1.2; reads 0 and is ignored in releases 1.0 and 1.1)
+       are not written back, from release 1.2; reads 0 and is ignored in releases 1.0 and 1.1), bits 31:3 read 0 and
+       ignore writes
    * - 0x004
      - ``STATUS``
      - ro
      - 0
-     - bit 0 ``READY`` (request credits issued), bit 1 ``BUSY`` (invalidation in progress), bit 2 ``EPOCH_KNOWN``,
-       bit 3 ``WRITEBACK_PENDING`` (a tile held for write-back, from release 1.1; 0 in release 1.0)
+     - bit 0 ``READY`` (request credits issued, stays 1 until the next ``rst_n``), bit 1 ``BUSY`` (invalidation in
+       progress), bit 2 ``EPOCH_KNOWN``, bit 3 ``WRITEBACK_PENDING`` (a tile held for write-back, from release 1.1; 0 in
+       release 1.0)
    * - 0x008
      - ``TILE_BASE``
      - rw
@@ -511,7 +517,8 @@ Start-up and invalidation
 
 After ``rst_n`` the unit invalidates its metadata cache and staging tags, which takes 130 cycles or fewer. Software then writes the
 base registers and ``CLEAR_DEPTH``, and sets ``ENABLE``. Once both have happened the unit sends its 16 request credits and sets
-``READY``. While ``ENABLE`` is 0 no request credit is returned; requests already sent are served.
+``READY``. ``ENABLE`` gates only the return of request credits. A request sent while it is 0 is served, and the credits withheld
+are returned once it is 1 again.
 
 Between sampler passes software writes ``INVALIDATE``, with no request outstanding. The unit sets ``BUSY``, completes every waiting
 write-back (which needs the epoch notifications that allow them), then invalidates the metadata cache and the staging tags, and
@@ -520,8 +527,12 @@ request sent while ``BUSY`` is 1 is held until it clears, and belongs to the nex
 is 1 and during the start-up invalidation, which does not set ``BUSY``. ``READY`` is set once the 16 request credits have been sent
 after ``rst_n``.
 
-The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for the tile can be
-issued, and keeps only clean copies of them until the tile's epoch retires.
+Reads and write-backs use the base registers as they stand, so software changes them only after ``BUSY`` has read 0 following
+``INVALIDATE`` and before the next pass's first request is sent.
+
+The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for a tile of the
+same metadata line (the same ``t / 8``) can be issued in the pass, and keeps only clean copies of them until the tile's epoch
+retires.
 
 Write-back pending
 ~~~~~~~~~~~~~~~~~~
@@ -553,8 +564,8 @@ none.
    * - after ``rst_n``
      - 0
 
-While ``BUSY`` is 1, the bit tells a unit that waits for the backend's epoch notifications (1) from one that waits for the L2 or
-for its own invalidation (0).
+With ``BUSY`` at 1, the bit is 1 while a tile waits for its epoch or for its writes at ``l2_wr``, and 0 while the unit waits for
+L2 reads or for its own invalidation.
 
 Write-back disable
 ~~~~~~~~~~~~~~~~~~
@@ -604,7 +615,8 @@ Reset
        after the reset)
      - nothing
    * - ``ctl_rst_n``
-     - the AXI4-Lite interface: any access in progress is dropped without a response
+     - the AXI4-Lite interface: accesses in progress are dropped without a response, and a write among them may or may not
+       have taken effect
      - all of the unit's traffic, registers and counters
 
 While ``rst_n`` is 0 the unit accepts nothing. The outputs on ``clk`` are registered, so they follow the reset one edge late:

@@ -243,7 +243,8 @@ The following rules keep the order. Each was needed by the protocol models, desc
        of a tile in that line runs (first sector write to the metadata write's handshake), and a write-back does not start while a
        read of its line is outstanding.
      - a line read accepted while the write is pending, or a late return after it, re-installs planes in the cache
-   * - The cache is updated, the slot unpinned and the tracker entry freed at the edge after the metadata write's handshake.
+   * - The cache is updated after the metadata write's handshake, and only then are the slot unpinned and the tracker entry
+       freed.
      - an earlier unpin let another tile evict the slot while the write waited (O2)
    * - A slot is evicted only when it is unpinned and every sector is ready.
      - an incomplete fill or expansion would land in a reused slot
@@ -263,8 +264,8 @@ The specification states these assumptions about the neighbours:
 - The L2 port for this unit takes ``rst_n`` and discards the unit's reads in flight while it is low.
 - The backend retires epochs without waiting on this unit, and no unretired stamp is 2^31 or more ahead of the retired epoch.
 - The backend sends its latest retired epoch again after every end of ``rst_n``.
-- The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for the tile can be
-  issued, and keeps only clean copies until the tile's epoch retires.
+- The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for a tile of the
+  same metadata line (the same ``t / 8``) can be issued in the pass, and keeps only clean copies until the tile's epoch retires.
 - The backend never writes a tile again before the sampler pass that reads it has ended and software has seen the unit's
   invalidation complete (``STATUS.BUSY`` clear after ``INVALIDATE``), which first drains every waiting write-back.
 
