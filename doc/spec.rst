@@ -127,10 +127,12 @@ The metadata read and its tag compare share one cycle: SRAM clock to output is 2
 
 A planes tile with its metadata cached reserves its slot and tracker entry at edge 2 and queues the compressed form read, and reads
 its stamp word at edge 3. The expander takes the returned line one cycle after it lands and emits the four quad writes 7 to 10
-cycles later. The last quad write sets the slot's ready bits, and the waiting request wakes, replays and is returned 7 cycles after
-that write. A fill issues its four sector reads on consecutive cycles and writes each returned sector through the bank command
-register, setting that sector's ready bit. A metadata miss queues a line read, and on its return the cache takes all eight entries
-of the line in 16 SRAM writes (word 0, then word 1 of each entry), after which the waiting requests replay.
+cycles later. The last quad write sets the slot's ready bits, and the waiting request wakes, replays and is returned. Counted as
+the staged read is, from the edge at which the compressed form is taken at ``l2_rd_ret`` to the edge at which the sampler samples
+the return, this takes 18 cycles, and 20 with 12 lanes. A fill issues its four sector reads on consecutive cycles and writes each
+returned sector through the bank command register, setting that sector's ready bit. A metadata miss queues a line read, and on its
+return the cache takes all eight entries of the line in 16 SRAM writes (word 0, then word 1 of each entry), after which the waiting
+requests replay.
 
 The metadata SRAM has one port, shared in this order of priority: stamp reads, the cache's own writes (start-up and invalidation
 sweep, line fills, the update after a write-back), then lookups. A lookup that loses the port, or that follows an update of the
