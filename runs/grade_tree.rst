@@ -144,10 +144,12 @@ Sign-off's own timing tables give the mean arrivals and the worst register paths
 The worst path from ``ctl_clk`` to ``clk`` is AXI4-Lite data into the control registers (``u_axil.u_w_data`` to
 ``u_regs.u_clear_depth``, and ``u_axil.u_access`` to ``u_regs.u_rdata``). Registers cross from ``clk`` to ``ctl_clk``
 as well: scan's lockup latch into the first AXI4-Lite address register, the control registers' access acknowledge and
-reset-seen flag into the slave's handshake logic, and their read value register ``u_regs.u_rdata`` into ``axil_rdata``.
-The figures given for that direction are the lockup latch's alone. All the figures keep well over the block's worst
-slacks, +28.4 ps setup at SS and +11.3 ps hold at FF. The trim sizes for SS alone, so at FF ``ctl_clk`` stays 6.0 ps
-ahead, as before.
+reset-seen flag into the slave's handshake logic, and their read value register ``u_regs.u_rdata`` into
+``axil_rdata``. The table's figures for that direction are the lockup latch's. Timed again with sign-off's extraction
+on a rebuild of commit ``d6d2e07`` (release 2.0), whose latch path gives the same +294.0 ps, the functional paths from
+``clk`` to ``ctl_clk`` have +357.9 ps setup at SS (into ``u_axil.access_request``) and +84.5 ps hold at FF (into
+``u_axil.u_rdata``). All the figures keep well over the block's worst slacks, +28.4 ps setup at SS and +11.3 ps hold
+at FF. The trim sizes for SS alone, so at FF ``ctl_clk`` stays 6.0 ps ahead, as before.
 
 Spare cells
 -----------
