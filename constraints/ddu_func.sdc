@@ -74,6 +74,7 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 
 # rst_n reaches the AXI4-Lite readies through a gate alone. The chip changes rst_n only just after a rising
 # edge of ctl_clk, so the path starts one clk period before the clk edge that the timer would launch it from.
+# The testbench asserts that rule on the stimulus of the test that drives rst_n under the readies.
 set axil_readies [get_ports {axil_awready axil_wready axil_arready}]
 set_multicycle_path -setup -start 2 -from [get_ports rst_n] -to $axil_readies
 # the hold check stays at the ctl_clk edge that launches rst_n

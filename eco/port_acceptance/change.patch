@@ -328,7 +328,7 @@ index e6d2690..150917e 100644
            data_pending = 1'b1;
            data_on = data_wait == 0;
            axil_awaddr <= axi_address[side];
-@@ -907,6 +1006,17 @@
+@@ -907,6 +1006,22 @@
      axil_rready <= response_on[SIDE_READ];
    end
  
@@ -343,10 +343,15 @@ index e6d2690..150917e 100644
 +    end
 +  end
 +
++  // the readies' timing from rst_n assumes that it changes only in the clk cycle after a ctl_clk edge
++  always @(rst_n) begin
++    if (axi_reset_watch && ctl_clk !== 1'b1) fail("rst_n changed in the second clk cycle of a ctl_clk cycle");
++  end
++
    task automatic axi_start(input bit write, input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
                             input bit hold);
      int side;
-@@ -1325,6 +1435,10 @@
+@@ -1325,6 +1440,10 @@
      hold_tile = -1;
      returns_held.delete();
      watching = 1'b0;
@@ -357,7 +362,7 @@ index e6d2690..150917e 100644
    endtask
  
    function automatic bit expanded_now(int tile);
-@@ -4406,6 +4520,321 @@
+@@ -4406,6 +4525,321 @@
      check_counters("bit 2 cleared");
    endtask
  
@@ -679,7 +684,7 @@ index e6d2690..150917e 100644
    task automatic run_test(input string name);
      case (name)
        "workload": test_workload();
-@@ -4452,6 +4881,10 @@
+@@ -4452,6 +4886,10 @@
        "disable_planes": test_disable_planes();
        "disable_open_entries": test_disable_open_entries();
        "disable_cleared": test_disable_cleared();
@@ -690,7 +695,7 @@ index e6d2690..150917e 100644
        default: fail($sformatf("no test named %s", name));
      endcase
    endtask
-@@ -4482,7 +4915,8 @@
+@@ -4482,7 +4920,8 @@
        names = {names, "slot_replacement_order", "track_replacement_order", "track_reserve_pairs", "cache_fill_pace",
                 "ctl_axi_reset_outputs", "ctl_enable_early", "cache_reset_pulse", "cache_reset_held_pair",
                 "line_reads_held", "line_staged_beside_miss", "line_invalidate_groups", "arb_clear_in_stream",

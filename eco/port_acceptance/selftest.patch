@@ -30,3 +30,16 @@
      .q       ({head_live, head_tag, head_data})
    );
  
+--- a/tb/ddu_tb.sv
++++ b/tb/ddu_tb.sv
+@@ -4760,7 +4760,9 @@
+   // rst_n falls must wait for its end, and one presented in the first ctl_clk cycle after it is performed as usual.
+ 
+   task automatic reset_after_ctl_edge(input int length);
+-    if (ctl_clk !== 1'b1) @(negedge clk);
++    if ($test$plusargs("bad_input=3")) begin
++      if (ctl_clk !== 1'b0) @(negedge clk);
++    end else if (ctl_clk !== 1'b1) @(negedge clk);
+     rst_n = 1'b0;
+     sw_enable = 1'b0;
+     sw_writeback_disable = 1'b0;

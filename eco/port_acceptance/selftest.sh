@@ -85,6 +85,7 @@ expect patched "+test=axi_ready_in_reset" axi ""
 expect faults "+test=stray_return_repeated +bad_input=1" judged_by_allocation "$stale"
 expect faults "+test=stray_return_random +seed=1 +bad_input=1" judged_by_allocation_random "$stale"
 expect faults "+test=stray_return_tags +bad_input=2" judged_again_from_skid "returned wrong data"
+expect faults "+test=axi_ready_in_reset +bad_input=3" reset_off_phase "rst_n changed in the second clk cycle of a ctl_clk cycle"
 
-echo "selftest: $failures of 10 wrong"
+echo "selftest: $failures of 11 wrong"
 [ "$failures" -eq 0 ]
