@@ -38,7 +38,7 @@ bench-mutants:
 GRADE_SURVIVORS_OUT ?= build/grade_survivors
 GRADE_SURVIVORS_THREADS ?= 4
 
-grade-survivors: $$(ECO2_SRC)/applied
+grade-survivors: $$(ECO3_SRC)/applied
 	GRADE_SURVIVORS_OUT=$(GRADE_SURVIVORS_OUT) THREADS=$(GRADE_SURVIVORS_THREADS) sh tests/survivors/run.sh
 
 # equivalence of the placed netlist with the RTL

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 out=${GRADE_SURVIVORS_OUT:-build/grade_survivors}
 jobs=${THREADS:-4}
 table=tests/survivors/grade.toml
-tb=build/eco2/src/tb
+tb=build/eco3/src/tb
 
 # one build, named by its folder
 build() {
