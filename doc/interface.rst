@@ -629,8 +629,8 @@ which ``rst_n`` is first sampled 0 belongs to the traffic that the reset drops.
 is sampled 1 again. An access presented while ``rst_n`` is 0 waits, and is accepted and performed normally afterwards. An access
 accepted before ``rst_n`` fell and not yet answered is answered after ``rst_n`` rises, with SLVERR and no effect. A write of
 which only the address or only the data had been accepted is treated alike once its other half arrives. ``axil_bvalid`` and
-``axil_rvalid`` are 0 after the first ``ctl_clk`` edge at which ``rst_n`` is 0, until the readies return. ``ctl_rst_n`` acts
-alike on the AXI4-Lite ready and valid outputs, from the first ``ctl_clk`` edge at which it is sampled 0. The chip must change
+``axil_rvalid`` are 0 after the first ``ctl_clk`` edge at which ``rst_n`` is 0, until the readies return. ``ctl_rst_n`` holds
+the AXI4-Lite ready and valid outputs at 0 from the first ``ctl_clk`` edge at which it is sampled 0. The chip must change
 ``rst_n`` only just after a rising edge of ``ctl_clk`` (Surfbird-DDU integration notes, Resets).
 
 A write-back cut by ``rst_n`` before its metadata write's handshake leaves the tile in state planes, and its sectors hold either old
