@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second review of the
-plan and the requirements followed, release 1.1's change was reviewed after release 1.0, and release 1.2's after release 1.1. Each
+plan and the requirements followed, release 1.1's change was reviewed after release 1.0, release 1.2's after release 1.1, and the third change of
+releases 1.3 and 2.1 after its RTL and tests were written. Each
 fault found is listed with its failing case, its severity, the fix taken into the specification, and the test or run that covers
 it. Tests are runs of the top-level testbench, listed with the testbench, and every test that the first two reviews name passes on
 the frozen RTL.
@@ -320,3 +321,52 @@ registers' clock gates are the worst before repair in the tree stage, -61.7 ps, 
 an RTL change, so a staged read still takes 5 cycles and the pipeline protocol model needed no change;
 ``uncontended``, ``line_staged_beside_miss`` and ``track_reserve_pairs`` passed on the speed grade's RTL in the closing
 run's bench check.
+
+Third change review
+-------------------
+
+The third change of releases 1.3 and 2.1, the L2 return judged at its handshake and the AXI4-Lite readies gated by
+``rst_n``, was reviewed once against the requirements, the specification, the interface manual, the integration notes and
+the RTL change, after both were written. Returns taken in the cycle in which their tag is allocated, while their read waits for
+``l2_rd_req_ready``, at the edge of that read's handshake, repeated at the next edge, and across every head and skid move
+were worked through, as were resets in the middle, the uniqueness of tags, ``idle`` and ``BUSY``, ``rst_n`` pulses and
+releases under the integration notes' rule, half-accepted writes and ``ctl_rst_n``. No failing case was found in the
+design. The timing exception was checked with the timer on a small netlist at 888 ps: without it setup fails by 508 ps,
+with it setup passes and hold stays at the launching ``ctl_clk`` edge. The four faults below are in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A write and a read accepted at one ``ctl_clk`` edge with ``bready`` and ``rready`` at 0, then ``rst_n`` low for one
+       ``ctl_clk`` period: both valids return with SLVERR before any ready, while the interface manual had the valids wait
+       for the readies.
+     - minor
+     - The valids return at the first ``ctl_clk`` edge after ``rst_n`` is sampled 1, and a channel that holds an aborted
+       access keeps its ready at 0 until its response is taken.
+     - interface manual, Reset
+   * - D2
+     - ``rst_n`` falls just after a ``ctl_clk`` edge: ``l2_rd_ret_ready`` keeps its registered 1 for the rest of that ``clk``
+       cycle, while the L2 ports section said it is 0 whenever ``rst_n`` is 0.
+     - minor
+     - The L2 ports section refers to Reset, which counts from the first edge at which ``rst_n`` is sampled 0.
+     - interface manual, L2 ports
+   * - D3
+     - A return of tag t repeated after t's next read has been accepted is judged live and taken as that read's data, while
+       the specification said every second return of a returned tag is dropped.
+     - minor
+     - Dropped until the tag's next read is accepted, as the interface manual's reads in flight imply.
+     - specification, the fetch unit's paragraph
+   * - D4
+     - The ``rst_n`` timing rule, on which the readies and the exception rest, was missing from the specification's
+       assumptions about the neighbours, and the readies' gating was stated twice in the specification.
+     - minor
+     - The rule is listed with the assumptions and given once in the integration notes, and the gating once in the
+       specification.
+     - specification, integration notes

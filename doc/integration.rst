@@ -8,8 +8,9 @@ M1 to M7. Its behaviour at the ports and registers is given in the manual Surfbi
 the Surfbird-DDU design specification.
 
 The block is signed off: the closing run, ``make signoff`` from a clean checkout (run *closing* in the table of Runs,
-recorded in Closing sign-off run), ended in SIGNOFF PASS. Figures in these notes are from that run unless another run
-is named.
+recorded in Closing sign-off run), ended in SIGNOFF PASS. Figures in these notes are from that run of release 1.0
+unless another run is named. Releases 1.3 and 2.1 are the current layouts of the two grades, and their figures are
+given in section Releases 1.3 and 2.1.
 
 Pins
 ----
@@ -414,9 +415,48 @@ the top's ``ctl_clk`` divider must deliver its edges aligned with ``clk``'s at t
 ``make grade-views`` builds the speed grade's views into ``build/g1125/flow/views/``, the same files as release 1.2's
 with the spare list, and ``make signoff`` builds them from a clean checkout as part of release 2.0's closing run.
 
+Releases 1.3 and 2.1
+--------------------
+
+Releases 1.3 (1.0 GHz, ``ddu_1000``) and 2.1 (1.125 GHz, ``ddu_1125``) are new layouts of both grades with a third
+change: the unit drops every L2 return whose tag names no read in flight, and the AXI4-Lite ready outputs are gated by
+``rst_n``. Release 1.3 keeps release 1.0's die, pin sides, pin order, pin layers, metal stack and straps, and release
+2.1 keeps release 2.0's. Neither is a change of an earlier layout, so every view must be replaced as a set. The chip
+must drive ``rst_n`` as Resets requires, since the readies follow it without a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, closing run
+     - release 2.1, closing run
+   * - die, core
+     - 257.904 x 120.960 um, core 255.744 x 118.80 um
+     - 262.656 x 120.960 um, core 260.496 x 118.80 um
+   * - insertion delay, mean register arrival of ``clk``, SS / TT / FF
+     - 297.1 / 211.0 / 162.7 ps
+     - 322.2 / 232.6 / 182.5 ps
+   * - insertion delay, mean register arrival of ``ctl_clk``, SS / TT / FF
+     - 297.0 / 213.8 / 165.9 ps
+     - 324.6 / 232.0 / 179.2 ps
+   * - port register skew at SS, ``clk`` / ``ctl_clk``
+     - 23.8 / 2.8 ps
+     - 20.8 / 3.3 ps
+   * - static IR drop, VDD / VSS (estimates, in ``ddu_ir.rpt``)
+     - 2.11% at staging bank 0 / 1.71% at staging bank 3
+     - 2.36% at staging bank 0 / 2.56% at the metadata SRAM
+   * - spare cells, all free and marked untouchable, listed in ``ddu_spares.csv``
+     - 74 clusters, 1,776 cells
+     - 79 clusters, 1,896 cells
+
+``make grade-views GRADE=1000`` and ``make grade-views GRADE=1125`` build the views of releases 1.3 and 2.1 into
+``build/g1000/flow/views/`` and ``build/g1125/flow/views/``, the same files as release 2.0's with the spare list, and
+``make signoff`` builds both from a clean checkout (``runs/release_2.1.rst``).
+
 Hand-off views
 --------------
 
+``make grade-views`` builds the views of releases 1.3 and 2.1 (section Releases 1.3 and 2.1). At commit ``e3dfa47``,
 ``make eco2-views`` builds the release 1.2 views into ``build/eco2/flow/views/`` from a clean checkout, ``make
 eco-views`` those of release 1.1 into ``build/eco/flow/views/``, and ``make views`` those of release 1.0 into
 ``build/flow/views/``. The three sets hold the same files, and releases 1.1 and 1.2 add the spare list. The make targets in the table are those of release 1.0. Rebuilding needs the environment given

@@ -407,7 +407,7 @@ accepted and dropped. The L2 may return reads in any order, except that reads an
 that the L2 accepted them.
 
 The L2 port for this unit takes ``rst_n``: while it is low, the L2 discards this unit's reads not yet returned and presents no return.
-A tag can therefore be reused in the first cycle after a reset. ``l2_rd_ret_ready`` is 0 while ``rst_n`` is 0, and otherwise may be 0
+A tag can therefore be reused in the first cycle after a reset. ``l2_rd_ret_ready`` is 0 while the unit is in reset (section Reset), and otherwise may be 0
 for any number of cycles.
 
 Writes
@@ -625,13 +625,14 @@ from the first edge at which ``rst_n`` is sampled 0 until the first edge at whic
 which ``rst_n`` is first sampled 0 belongs to the traffic that the reset drops.
 
 ``axil_awready``, ``axil_wready`` and ``axil_arready`` are gated by ``rst_n`` itself, so no AXI4-Lite request is accepted at any
-``ctl_clk`` edge at which ``rst_n`` is 0. They stay 0 until the first ``ctl_clk`` edge after the ``clk`` edge at which ``rst_n``
-is sampled 1 again. An access presented while ``rst_n`` is 0 waits, and is accepted and performed normally afterwards. An access
-accepted before ``rst_n`` fell and not yet answered is answered after ``rst_n`` rises, with SLVERR and no effect. A write of
-which only the address or only the data had been accepted is treated alike once its other half arrives. ``axil_bvalid`` and
-``axil_rvalid`` are 0 after the first ``ctl_clk`` edge at which ``rst_n`` is 0, until the readies return. ``ctl_rst_n`` holds
-the AXI4-Lite ready and valid outputs at 0 from the first ``ctl_clk`` edge at which it is sampled 0. The chip must change
-``rst_n`` only just after a rising edge of ``ctl_clk`` (Surfbird-DDU integration notes, Resets).
+``ctl_clk`` edge at which ``rst_n`` is 0, for the timing of ``rst_n`` that Surfbird-DDU integration notes, Resets, allows. They
+stay 0 until the first ``ctl_clk`` edge after the ``clk`` edge at which ``rst_n`` is sampled 1 again. An access presented while
+``rst_n`` is 0 waits, and is accepted and performed normally afterwards. An access accepted before ``rst_n`` fell and not yet
+answered is answered after ``rst_n`` rises, with SLVERR and no effect, and the ready of its channel stays 0 until that response
+has been taken. A write of which only the address or only the data had been accepted is treated alike once its other half
+arrives. ``axil_bvalid`` and ``axil_rvalid`` are 0 from the first ``ctl_clk`` edge at which ``rst_n`` is 0 until the first
+``ctl_clk`` edge after the ``clk`` edge at which ``rst_n`` is sampled 1 again. ``ctl_rst_n`` holds the AXI4-Lite ready and
+valid outputs at 0 from the first ``ctl_clk`` edge at which it is sampled 0.
 
 A write-back cut by ``rst_n`` before its metadata write's handshake leaves the tile in state planes, and its sectors hold either old
 data or correct depth, so the tile reads correctly afterwards. A cut after the handshake leaves it expanded.

@@ -232,6 +232,16 @@ so that the bit arrives early in the lookup's cycle. Release 1.1 has no such reg
 to it. Release 1.2's sources apply the change as a second patch after release 1.1's, and its layout is release 1.1's changed in
 metal alone on the spare cells.
 
+The fetch unit gives each L2 read the lowest free tag, marks it allocated when the read is loaded into the request register, and
+frees it when the read's return leaves the return buffer (a head register with a skid behind it). A second flag for each tag marks
+the reads that the L2 has accepted and not yet returned: it is set at the request's handshake and cleared at the handshake of that
+read's return. A return is judged at its own handshake by that flag, and the judgement is kept beside its tag in the head register
+and in the skid. Only a return judged live is dispatched to the metadata cache, the expander or the fill path and frees its tag,
+and any other is taken from the buffer and dropped. A return taken in the cycle in which its tag is allocated, one whose tag names
+a read still waiting for ``l2_rd_req_ready``, and a second return of a tag whose read has already returned, until the tag's next
+read is accepted, are therefore all dropped. Both grades of releases 1.3 and 2.1 carry this third change, in the patch
+``eco/port_acceptance`` after the two earlier ones and in ``rtl_1125/``, and both are laid out afresh from it.
+
 The following rules keep the order. Each was needed by the protocol models, described with them, or by the plan review.
 
 .. list-table::
@@ -266,6 +276,8 @@ The specification states these assumptions about the neighbours:
 - The L2 port for this unit takes ``rst_n`` and discards the unit's reads in flight while it is low.
 - The backend retires epochs without waiting on this unit, and no unretired stamp is 2^31 or more ahead of the retired epoch.
 - The backend sends its latest retired epoch again after every end of ``rst_n``.
+- The chip changes ``rst_n`` only in the ``clk`` cycle after a rising edge of ``ctl_clk`` (Surfbird-DDU integration notes,
+  Resets).
 - The backend writes a tile's compressed form and then its metadata entry to the L2 before any sampler request for a tile of the
   same metadata line (the same ``t / 8``) can be issued in the pass, and keeps only clean copies until the tile's epoch retires.
 - The backend never writes a tile again before the sampler pass that reads it has ended and software has seen the unit's
@@ -370,14 +382,19 @@ placement put them, next to their enable logic, while the trees are built, and t
 ``clk``'s mean register arrival at SS on the flow's estimate; sign-off's extraction put it 3.3 ps behind in release 2.0's
 closing run.
 
+The 1.0 GHz grade of release 1.3 keeps release 1.0's outline and arrangement and is laid out by the same flow as the speed
+grade, with the same leaves for the even banks, held clock gates, ``ctl_clk`` delay and spare cells, at a period of 1.0 ns.
+
 Spare cells
 -----------
 
-From release 1.1 the layout holds spare cells, so that a later change can be made in metal alone. They are added in free sites of
-the routed layout after the fillers are removed (``flow/spares.tcl``), and no placed cell moves. The speed grade lays the same clusters in its
-own placement stage, in the free sites of the legal placement, and holds them in place and untouched through the later stages; on its wider core
-the 20 um grid takes 14 columns, 80 clusters and 1,920 cells. The spares come in clusters, each
-with the cells below, all RVT, and its own tie cells.
+From release 1.1 the layout holds spare cells, so that a later change can be made in metal alone. Releases 1.1 and 1.2 added them
+in free sites of the routed layout after the fillers were removed (``flow/spares.tcl``), and no placed cell moved. The layouts of
+releases 1.3 and 2.1 lay the same clusters in their own placement stage, in the free sites of the legal placement, and hold them in
+place and untouched through the later stages. On release 1.0's outline the 20 um grid takes 13 columns and gives 74 clusters and
+1,776 cells, and on the 1.125 GHz grade's wider core 14 columns and 79 clusters and 1,896 cells in release 2.1 (80 and 1,920
+in release 2.0, whose placement needed one more cluster to fill a gap in reach). The spares come in clusters, each with the
+cells below, all RVT, and its own tie cells.
 
 .. list-table::
    :header-rows: 1
