@@ -258,6 +258,36 @@ and fill aside. Overflow and DRC wait for routing.
      - 0
      - 11,070
      - ``release_2.0.rst``
+   * - port acceptance, first pass
+     - both grades from the changed sources (commit ``24a89e2``), 7 threads each; ``ddu_1000`` / ``ddu_1125``
+     - sign-off, SIGNOFF PASS
+     - +31.5 / +22.5
+     - 0
+     - +14.8 / +14.7 (FF)
+     - 0
+     - 0
+     - 11,135 / 11,242
+     - ``release_2.1.rst``
+   * - releases 1.3 and 2.1 closing
+     - ``make signoff`` from a clean checkout of ``fad16ef``, ``--record``; ``ddu_1000`` / ``ddu_1125``
+     - sign-off, SIGNOFF PASS
+     - +31.5 / +22.5
+     - 0
+     - +14.8 / +14.7 (FF)
+     - 0
+     - 0
+     - 11,135 / 11,242
+     - ``release_2.1.rst``
+   * - releases 1.3 and 2.1
+     - build of the closing run, ``--release``; ``ddu_1000`` / ``ddu_1125``
+     - sign-off, SIGNOFF PASS
+     - +31.5 / +22.5
+     - 0
+     - +14.8 / +14.7 (FF)
+     - 0
+     - 0
+     - 11,135 / 11,242
+     - ``release_2.1.rst``
 
 The stub's miss is its own path from ``rst_n`` straight to ``l2_rd_ret_ready``, which the RTL registers.
 ``tech7.rst``, ``cell_counts.rst``, ``floorplan.rst`` and ``flow_checks.rst`` record the runs that set the
@@ -272,6 +302,8 @@ which also cover the registers that the sign-off command's rtl check rests on ra
 The speed grade's records (``grade_baseline.rst``, ``grade_outline.rst``, ``grade_first.rst``, ``grade_pass.rst``,
 ``grade_tree.rst``) follow its sources from the baseline placement at 888 ps to the pass that set its first record and
 the tree stage's fixes, and ``release_2.0.rst`` records release 2.0's closing run and its ``--release`` run.
+``release_2.1.rst`` records the tests of the third change before and after it, the first pass of both grades from the
+changed sources, and the closing and ``--release`` runs of releases 1.3 and 2.1.
 
 ``bench_draws.rst`` records six draws of mutants on release 1.2's sources before and after the tests added for their
 survivors, the speed grade's draws with ``--seed 3`` to ``--seed 6``, and the protocol models' runs at four

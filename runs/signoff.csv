@@ -13,20 +13,36 @@ ddu,setup_slack_ns,0.033548
 ddu,synth_cells,53940
 ddu,timed_endpoints,63368
 ddu,wire_length_um,509207
+ddu_1000,bench_staged_read_latency_cycles,5
+ddu_1000,bench_staging_bytes_per_cycle,61.07
+ddu_1000,cell_area_um2,11134.7
+ddu_1000,core_area_um2,30382.4
+ddu_1000,die_area_um2,31196.1
+ddu_1000,excepted_endpoints,6
+ddu_1000,exceptions,4
+ddu_1000,hold_slack_ns,0.014842
+ddu_1000,multicycles,3
+ddu_1000,period_ns,1
+ddu_1000,power_mw,58.4678
+ddu_1000,setup_slack_ns,0.031499
+ddu_1000,synth_cells,54399
+ddu_1000,timed_endpoints,63636
+ddu_1000,wire_length_um,510567
 ddu_1125,bench_staged_read_latency_cycles,5
 ddu_1125,bench_staging_bytes_per_cycle,61.07
-ddu_1125,cell_area_um2,11070.3
+ddu_1125,cell_area_um2,11242.4
 ddu_1125,core_area_um2,30946.9
 ddu_1125,die_area_um2,31770.9
-ddu_1125,excepted_endpoints,0
-ddu_1125,exceptions,2
-ddu_1125,hold_slack_ns,0.011319
+ddu_1125,excepted_endpoints,6
+ddu_1125,exceptions,4
+ddu_1125,hold_slack_ns,0.01474
+ddu_1125,multicycles,3
 ddu_1125,period_ns,0.888
-ddu_1125,power_mw,65.4123
-ddu_1125,setup_slack_ns,0.028433
-ddu_1125,synth_cells,54058
-ddu_1125,timed_endpoints,63372
-ddu_1125,wire_length_um,512244
+ddu_1125,power_mw,65.7136
+ddu_1125,setup_slack_ns,0.022517
+ddu_1125,synth_cells,54296
+ddu_1125,timed_endpoints,63636
+ddu_1125,wire_length_um,496271
 ddu_eco,bench_staged_read_latency_cycles,5
 ddu_eco,bench_staging_bytes_per_cycle,61.07
 ddu_eco,cell_area_um2,10926.4
