@@ -3,18 +3,19 @@ Surfbird-DDU releases
 
 Surfbird-DDU is the depth decompress-on-read unit beside each L2 slice of a desktop GPU, one flat block ``ddu`` of about
 50,000 ASAP7 standard cells and nine SRAM macros on metal layers M1 to M7. It comes in two speed grades with the same
-function and pins, both closed at the slow corner: the 1.0 GHz grade of releases 1.0 to 1.2 (``signoff/ddu_eco2.toml``)
-and the 1.125 GHz grade ``ddu_1125`` of release 2.0 (``signoff/ddu_1125.toml``).
+function and pins, both closed at the slow corner: the 1.0 GHz grade ``ddu_1000`` of release 1.3
+(``signoff/ddu_1000.toml``) and the 1.125 GHz grade ``ddu_1125`` of release 2.1 (``signoff/ddu_1125.toml``).
 
-The 1.0 GHz grade is release 1.0's layout with two functional changes made after it. Its sources are release 1.0's in
-``rtl/`` with ``signoff/ddu.toml``, and each change is a patch under ``eco/`` that make applies to a copy in the build
-folder. The 1.125 GHz grade is a new implementation of release 1.2's function from its own RTL in ``rtl_1125/`` through
-the whole flow, on its own outline, with spare cells laid down in placement.
+Releases 1.3 and 2.1 carry a third functional change and are both laid out afresh from their RTL by the same flow. The
+1.0 GHz grade's sources are release 1.0's in ``rtl/`` with each change as a patch under ``eco/`` that make applies to a
+copy in the build folder, and the 1.125 GHz grade's are ``rtl_1125/``, which holds the same function as ordinary RTL.
+Before them, releases 1.0 to 1.2 were the 1.0 GHz grade on release 1.0's layout, with the first two changes made on it
+by ECOs, and release 2.0 was the 1.125 GHz grade without the third change.
 
 A clone of this repository holds no release tags, so the releases are named by their commits. Each release records its
-figures in ``runs/signoff.csv`` under a name of its own. Release 1.0's record (name ``ddu``) is unchanged, release 1.1
-records under ``ddu_eco``, release 1.2 under ``ddu_eco2`` and release 2.0 under ``ddu_1125``, the last rewritten by
-release 2.0's closing run.
+figures in ``runs/signoff.csv`` under a name of its own: release 1.0 under ``ddu``, release 1.1 under ``ddu_eco``,
+release 1.2 under ``ddu_eco2``, release 1.3 under ``ddu_1000`` and releases 2.0 and 2.1 under ``ddu_1125``, whose rows
+release 2.1's closing run rewrote.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +45,16 @@ release 2.0's closing run.
      - ``signoff/ddu_1125.toml``
      - ``rtl_1125/``, frozen at ``b99c069``
      - 262.656 x 120.960 um
+   * - 1.3
+     - ``fad16ef4bb0e6fa51db5d21071b849222f933383``
+     - ``signoff/ddu_1000.toml``
+     - ``rtl/`` with the three change patches
+     - release 1.0's
+   * - 2.1
+     - ``fad16ef4bb0e6fa51db5d21071b849222f933383``
+     - ``signoff/ddu_1125.toml``
+     - ``rtl_1125/`` with the third change
+     - release 2.0's
 
 Release 1.0
 -----------
@@ -376,6 +387,155 @@ rest on the SRAMs' typical-only timing view or on their stated power are estimat
      - 72,878 placed cells, 54,002 of them logic, 65.4 mW (estimate)
      - closing 2.0
 
+Releases 1.3 and 2.1
+--------------------
+
+Releases 1.3 (1.0 GHz) and 2.1 (1.125 GHz) carry a third change to the function, ``port_acceptance``
+(``eco/port_acceptance/README.rst``), and are both laid out afresh from sources that hold it. The change mends two
+ports that accepted a transfer they must not take:
+
+- The return buffer judged an L2 return only when it left the head register, by the tags allocated to reads, which are
+  marked when a read is loaded. A return taken in the cycle in which its tag was allocated, one that waited in the skid
+  while the tag was allocated, or one whose tag named a read still waiting for ``l2_rd_req_ready``, was taken as that
+  read's data, and the tag was freed while the read was out. A return is now judged at its handshake against the reads
+  that the L2 has accepted and not yet returned, and the judgement travels with it through the head register and the
+  skid (Surfbird-DDU interface, L2 ports).
+- The AXI4-Lite readies were registered on ``ctl_clk`` from the unit's reset, so after a reset first sampled at the
+  ``clk`` edge between two ``ctl_clk`` edges they stayed 1 for one more ``ctl_clk`` edge. They are now gated by
+  ``rst_n``, and the chip changes ``rst_n`` only just after a rising edge of ``ctl_clk`` (Surfbird-DDU interface,
+  Reset, and Surfbird-DDU integration notes, Resets).
+
+Both faults were in every earlier release. The change costs 66 flops (14,851 registers).
+
+- Sources: the 1.0 GHz grade's are release 1.0's in ``rtl/`` and ``tb/`` with the three change patches, which ``make
+  eco3-src`` writes to ``build/eco3/src``, described by ``eco/port_acceptance/design.json``. ``rtl_1125/`` holds the same
+  RTL change, and ``make grade-fold-equivalence`` proves the 1.125 GHz grade's placed netlist equal to the patched
+  sources. Both grades are judged by the locked testbench with the three testbench patches, in the same twelve runs,
+  to which the change adds four tests.
+- Layout: a metal change on release 1.2 could not carry the judgement, which needs a 64-way select on the return tag
+  and 66 flops, far beyond the spares within reach of the fetch unit. Both grades are therefore laid out from their
+  RTL by ``flow/grade.mk`` with the speed grade's settings (spares in placement, leaves for the even banks, held clock
+  gates, ``ctl_clk`` trim): ``GRADE=1000`` at 1.0 ns on release 1.0's outline, judged by ``signoff/ddu_1000.toml`` with
+  the locked limits of release 1.0, and ``GRADE=1125`` at 0.888 ns on release 2.0's outline, judged by
+  ``signoff/ddu_1125.toml``. Pins, pin order and outlines are unchanged.
+- Constraints: the path from the ``rst_n`` pin to the three readies is timed from the ``ctl_clk`` edge that launches
+  ``rst_n`` (a multicycle path of 2 ``clk`` periods for setup), and ``axi_ready_in_reset`` asserts on its own stimulus
+  that ``rst_n`` changes only in the ``clk`` cycle after a ``ctl_clk`` edge.
+- ``make signoff`` builds and signs off the two grades. Releases 1.0 to 1.2, the ECO stages and their checks are
+  outside the build and CI from commit ``24a89e2`` on, and run at commit ``e3dfa47e4b71c894e4941c9302e2a0d98ebed912``.
+
+The closing run was ``make signoff`` in one piece from a clean clone of commit ``fad16ef`` with an empty build folder
+and an empty ``HOME``, on 8 threads, from 00:49 to 02:27 UTC (``runs/release_2.1.rst``). Both grades ended in
+SIGNOFF PASS with ``--record`` and 27 checks passed, the lock check being not applicable where the clone lay, and the
+project's own checks passed on both databases.
+``signoff run --release`` on that build ended in SIGNOFF PASS with 29 checks passed for each grade, the lock
+and the record held: ``signoff/ddu_1000.toml`` from 01:37 to 02:03 on 6 threads and ``signoff/ddu_1125.toml`` from
+02:30 to 02:47 on 8 threads.
+
+Release 1.3 and 2.1 figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from the closing run. The run column names the step that measured a figure where it is not sign-off
+itself. Figures that rest on the SRAMs' typical-only timing view or on their stated power are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.3, ``ddu_1000``
+     - release 2.1, ``ddu_1125``
+     - run
+   * - setup slack, ``clk`` at SS, functional mode
+     - +31.5 ps, inside decoder lane 15 (``sum_1`` into ``one_2``). +201.1 ps at TT, +253.6 ps at FF.
+     - +22.5 ps, from ``rst_n`` into the clock gate of ``u_regs.u_tile_base``. +127.8 ps at TT, +187.7 ps at FF.
+     - closing
+   * - hold slack, every mode and corner
+     - +14.8 ps at FF, on a scan path in ``u_arb.u_wdata``. +19.8 ps at TT, +34.5 ps at SS.
+     - +14.7 ps at FF, on a scan path in ``u_fetch.u_head``. +22.7 ps at TT, +28.9 ps at SS.
+     - closing
+   * - port budgets and skew at port registers
+     - all ports timed, port register skew 23.8 ps and 2.8 ps at SS (at most 50 and 100)
+     - all ports timed, port register skew 20.8 ps and 3.3 ps at SS (at most 44.4 and 88.8)
+     - closing
+   * - static IR drop per rail
+     - VDD 2.11% at staging bank 0, VSS 1.71% at staging bank 3 (estimates)
+     - VDD 2.36% at staging bank 0, VSS 2.56% at the metadata SRAM (estimates, SRAM power scaled with the clock)
+     - closing
+   * - DRC
+     - 0 outside the stock classes, in the 68 of 338 windows that the deck checks
+     - 0 outside the stock classes, in the 71 of 351 windows that the deck checks
+     - closing
+   * - LVS
+     - 0 opens, shorts, ports and wells, SRAMs taken as black boxes
+     - the same
+     - closing
+   * - slew, capacitance
+     - 0 pins over, worst slew 269.5 ps at SS
+     - 0 pins over, worst slew 215.5 ps at SS
+     - closing
+   * - equivalence
+     - Sign-off's equiv check proves the final netlist equal to its synthesis. Its rtl check proves all 1,213 outputs and
+       rests 101 of 46,516 compare points (the lanes' ``carry_1`` bits among them) on 64 random runs of 20,000 cycles.
+       ``make grade-equivalence`` proves the placed netlist equal to the sources.
+     - the same, and ``make grade-fold-equivalence`` proves the placed netlist equal to release 1.0's sources with the
+       three patches
+     - closing and CI
+   * - spare cells: free ones tied and open, every point of the rows within 20 um of a free one
+     - 1,776 spare cells in 74 clusters, all free, untouchable and as listed, the farthest point of the rows 18.86 um
+       from a free spare logic cell
+     - 1,896 spare cells in 79 clusters, likewise, 18.40 um
+     - ``make grade-check-spares``
+   * - SLVT share
+     - 3.6% of the placed cells
+     - 4.2% of the placed cells
+     - ``make grade-check-floorplan``
+   * - strap tracks
+     - M5 4.9%, M6 12.2%, M7 6.3%
+     - M5 4.8%, M6 12.1%, M7 6.2%
+     - ``make grade-pdn``
+   * - GDS layers
+     - 11,971,355 shapes on M1 to M7 and their vias, none above
+     - 12,143,860 shapes, none above
+     - ``check_gds_layers.py``
+   * - pin sides and order
+     - 1,760 pins south in the order of ``flow/south_pins.txt``, 182 west, 2 clocks north
+     - the same
+     - ``make grade-check-floorplan``
+   * - die area
+     - 31,196 um2, 257.904 x 120.960 um (2.13:1), goal 31,190 to 31,200 um2
+     - 31,771 um2, 262.656 x 120.960 um (2.17:1), goal 31,765 to 31,777 um2
+     - closing
+   * - utilisation
+     - 53.0% placed, 56.7% final with the spare cells and the SRAMs
+     - 52.0% placed, 56.1% final
+     - ``make grade-check-floorplan``, closing
+   * - scan chains
+     - 20 chains of 742 and 743 flops, 14,851 flops, one lockup latch, shift simulated through every chain, the 148
+       spare flops on no chain
+     - the same, with 158 spare flops
+     - ``make grade-check-scan``
+   * - staged read latency
+     - 5 cycles
+     - 5 cycles
+     - bench ``uncontended``
+   * - staging throughput
+     - 61.07 bytes per cycle
+     - 61.07 bytes per cycle
+     - bench ``workload``
+   * - coverage
+     - 99.8% of lines, 98.9% of branches
+     - the same
+     - closing
+   * - mutants
+     - 28 of 30 (93.3%), 19 of 20 (95%), the same three survivors as before
+     - the same. With ``--seed 3`` to ``--seed 6``: 29, 27, 28 and 29 of 30, and 20, 19, 20 and 20 of 20
+       (development build of commit ``fad16ef``'s sources)
+     - closing
+   * - cells, power
+     - 73,118 placed cells, 54,310 of them logic, 58.5 mW (estimate)
+     - 74,391 placed cells, 54,209 of them logic, 65.7 mW (estimate)
+     - closing
+
 Testbench
 ---------
 
@@ -509,7 +669,9 @@ for ``rst_n``, 202 to 232 um from its pin), for ``scan_out[17]``, whose chain en
 and for the wide registers' clock gates, which their own subtrees clock about 270 ps ahead of their registers. Their
 causes are the pin order, the chain order and the RTL's one gate for each register, and none was changed. Holding the
 gates made the ``clk`` tree about 39 ps later at SS, and the threshold of 256 registers was taken from the design's
-register widths, not from a sweep (``runs/grade_tree.rst``).
+register widths, not from a sweep (``runs/grade_tree.rst``). Releases 1.3 and 2.1 use the same settings, and their
+tree stages' failing registers were not read again. The worst setup path of release 2.1 at sign-off is of the first
+kind, from ``rst_n`` into the clock gate of ``u_regs.u_tile_base``.
 
 Clock trim and SRAM clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,16 +684,19 @@ metadata SRAM is 2.54% against the limit of 3%. The metadata SRAM and staging ba
 Folded sources
 ~~~~~~~~~~~~~~
 
-``make grade-fold-equivalence`` shows the speed grade's sources equal to the patched release 1.0 sources only while
-``rtl_1125/`` has no change of its own.
+``make grade-fold-equivalence`` shows the 1.125 GHz grade's sources equal to release 1.0's sources with the three
+change patches only while ``rtl_1125/`` has no change of its own.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Nine mutants survive the speed grade's draws with ``--seed 3`` to ``--seed 6``, the same as release 1.2's, and three
-its default draw. Each is listed with the reason why no check written from the specification sees it (``tb/README.rst``,
+Nine mutants survive release 2.0's draws with ``--seed 3`` to ``--seed 6``, the same as release 1.2's, and three
+its default draw. On release 2.1's sources the same draws caught 29, 27, 28 and 29 of 30 and 20, 19, 20 and 20 of 20 in
+control logic, and left eight of those nine survivors. The ninth, the open and release of tracker entry 11, was not
+drawn, because the changed text of ``ddu_fetch.sv`` moved the draw with ``--seed 4`` onto other control mutants. The
+default draws of both grades leave the same three survivors as before. Each is listed with the reason why no check written from the specification sees it (``tb/README.rst``,
 Survivors). ``make grade-survivors`` writes each of the nine into its own copy of ``rtl_1125/`` and runs the port
-traces and the watches behind their reasons over the twelve runs. In its run on release 2.0's sources no watch was
+traces and the watches behind their reasons over the twelve runs. In its runs on release 2.0's and release 2.1's sources no watch was
 reached, and only the read tag past tag 21 changed an output, ``l2_rd_req_tag``, as its reason allows
 (``runs/grade_survivors.rst``). The mutants are written into the RTL by hand from the draws' netlists, and only one of
 them prints a line that shows it in place. Draws beyond ``--seed 6`` were not run. Sixteen mutants survive the six
@@ -566,7 +731,8 @@ views of commit ``2298687`` still carry the older SPEF, about 7 ps pessimistic i
 Release 1.2 grid
 ~~~~~~~~~~~~~~~~
 
-No check of the project's own measures the straps of release 1.2. Its grid is release 1.1's: sign-off's frozen
+These two items concern release 1.2's layout alone, which releases 1.3 and 2.1 replace. No check of the project's own
+measures the straps of release 1.2. Its grid is release 1.1's: sign-off's frozen
 check holds every shape on M5 to M7 and V4 to V6 to release 1.1, and sign-off's grid and ir checks judge it.
 
 Release 1.2 ECO
@@ -585,6 +751,15 @@ because the replacement order starts at slot 0 after ``rst_n``. ``make bench-mut
 of one read tag entry, since its table holds only mutants that must fail. ``make grade-survivors`` writes that survivor
 with a guard on the instance's name and compares it at the ports.
 
+Reset timing and stray returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readies' timing from ``rst_n`` rests on the chip changing ``rst_n`` only in the ``clk`` cycle after a ``ctl_clk``
+edge (Surfbird-DDU integration notes, Resets). Only ``axi_ready_in_reset`` drives ``rst_n`` that way and asserts it. The
+other tests drive it at any falling edge of ``clk``, which the zero-delay simulation accepts. That the return of
+``stray_return_tags`` waits in the skid behind a line is inferred from its timing alone, and the new tests run at 16
+lanes only (``eco/port_acceptance/README.rst``).
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
@@ -594,17 +769,17 @@ staged-data check (``model/README.rst``).
 CI
 ~~
 
-CI (``.ci/run``) took 594 s, 17 steps passed, at commit ``e72c560`` in a fresh clone with an empty ``HOME`` (922 s
-at ``14ce657``). It runs the test command and ``make bench-mutants``, the bench of releases 1.1 and 1.2 and of the
-speed grade, both grades' flows through placement with their proofs, early checks and floorplan checks, and the
-constraint check's selftest on the speed grade's placement, but no mutant draw other than release 1.0's default one
-and no layout beyond placement.
+CI (``.ci/run``) took 859 s, 18 steps passed, at commit ``a240e9d`` in a fresh clone with an empty ``HOME``. It runs
+the test command on the 1.0 GHz grade's sources, ``make bench-mutants``, the selftests of the three changes' tests, the
+bench of the 1.125 GHz grade, both grades' flows through placement with their proofs, early checks, floorplan checks
+and the constraint check's selftest, and the 1.125 GHz grade's fold proof, but no mutant draw other than the default
+one and no layout beyond placement.
 
 Make targets
 ------------
 
 The sign-off tool is the installed command ``signoff``, and the environment that the build needs is given in
-Surfbird-DDU, section Building and testing.
+Surfbird-DDU, section Building and testing. The grade targets take ``GRADE=1000`` or ``GRADE=1125`` (the default).
 
 .. list-table::
    :header-rows: 1
@@ -612,68 +787,56 @@ Surfbird-DDU, section Building and testing.
    * - command
      - what it does
    * - ``make test``
-     - the test command: design, testbench, coverage and mutants, through the sign-off command
-   * - ``make place``
-     - synthesis, floorplan, power grid, scan and placement
-   * - ``make early``
-     - constraints and taps of the placed design, through the sign-off command
-   * - ``make views``
-     - the flow to the routed design and every hand-off view in ``build/flow/views`` (``doc/integration.rst``)
+     - the test command: design, testbench, coverage and mutants of the 1.0 GHz grade's sources, through the
+       sign-off command
    * - ``make signoff``
-     - release 2.0 from a clean checkout: ``make grade-signoff`` with ``--record``, then ``make signoff-releases``
-   * - ``make signoff-releases``
-     - releases 1.0 to 1.2: release 1.0 rebuilt and held to its record (``make check-base``), the release 1.1 ECO
-       rebuilt and held to its record (``make check-eco-base``), the release 1.2 ECO in metal mode and its views, the
-       timing of both ECOs' changed pins at start and end (``make eco2-timing eco-timing``), the whole sign-off run of
-       ``signoff/ddu_eco2.toml`` with ``--record``, and the project's own checks (``make eco2-checks``)
-   * - ``make signoff-eco``
-     - release 1.1: the same chain up to the release 1.1 ECO, the whole sign-off run of ``signoff/ddu_eco.toml`` with
-       ``--record``, and the project's own checks (``make eco-checks``)
-   * - ``make signoff-base``
-     - release 1.0: every stage, the hand-off views, the whole sign-off run of ``signoff/ddu.toml`` with
-       ``--record``, and the project's own checks
-   * - ``make eco-test``, ``make eco2-test``
-     - design, testbench, coverage and mutants of release 1.1's and release 1.2's sources, through the sign-off
-       command; ``make eco2-test-selftest`` runs release 1.2's tests on their bad inputs
-   * - ``make eco-views``, ``make eco2-views``
-     - the release 1.1 ECO on the release 1.0 layout, or the release 1.2 ECO on the release 1.1 layout, and every
-       hand-off view in ``build/eco/flow/views`` or ``build/eco2/flow/views``
-   * - ``make check-spares-eco2``
-     - the used and free spare cells of release 1.2 against its layout, the 20 um rule on the free ones
-       (``make check-spares`` for release 1.1)
+     - both grades from a clean checkout: ``make grade-signoff`` with ``--record`` for ``GRADE=1000`` and then for
+       ``GRADE=1125``
+   * - ``make grade-signoff``
+     - the grade's views, the whole sign-off run of ``signoff/ddu_1000.toml`` or ``signoff/ddu_1125.toml`` and the
+       project's own checks on its layout, spare list included (``GRADE_SIGNOFF_ARGS=--record`` writes its record)
+   * - ``make grade-place``, ``make grade-views``
+     - the grade's flow to placement, or to every hand-off view and the spare list in ``build/gGRADE/flow/views``;
+       ``make grade-STAGE`` runs any stage of the flow (``synth floorplan pdn place early cts route final gds``)
+   * - ``make grade-test``
+     - design, testbench, coverage and mutants of the grade's sources, through the sign-off command
+   * - ``make grade-check-floorplan``, ``grade-check-scan``, ``grade-check-xprop``, ``grade-check-xprop-netlist``
+     - the project's own checks of floorplan and scan targets, the scan shift and unknown outputs after reset, on the
+       grade's build (the GDS layer check runs with ``make grade-gds``, the hand-off SDC check with ``make
+       grade-check-handoff-sdc``)
    * - ``make grade-check-spares``
-     - the speed grade's spare cells against their list and the 20 um rule, and the untouchable mark of every spare
-       cell and spare net in the final database (``make grade-check-spares-selftest`` runs it on its bad inputs)
-   * - ``make picture-eco2``
-     - the release 1.2 layout picture, ``runs/eco2_layout.png``
-   * - ``make model``
-     - the protocol models with two and then four sectors a tile, about 40 minutes, outside CI (Debian package
-       ``rumur``)
+     - the grade's spare cells against their list and the 20 um rule, and the untouchable mark of every spare cell and
+       spare net in the final database (``make grade-check-spares-selftest`` runs it on its bad inputs)
+   * - ``make grade-check-constraints-selftest``
+     - the placement stage's constraint check on the grade's placed layout, and once more with a register's clock
+       pin taken off its net, where it must fail
+   * - ``make grade-paths``
+     - the grade's worst placed paths at SS, with the endpoints within 5% of the period by unit and cause
+   * - ``make grade-equivalence``, ``make grade-fold-equivalence``
+     - the grade's placed netlist proved equal to its sources, or the 1.125 GHz grade's to release 1.0's sources with
+       the three change patches (``make grade-fold-equivalence-selftest`` shows the latter failing against release
+       1.2's sources)
+   * - ``make picture-grade``
+     - the grade's layout picture, ``runs/grade_1000_layout.png`` or ``runs/grade_layout.png``
+   * - ``make eco3-src``, ``make eco3-test-selftest``
+     - the 1.0 GHz grade's sources, release 1.0's with the three change patches, in ``build/eco3/src``; the third
+       change's tests on release 1.2's RTL and on their bad inputs
+   * - ``make eco-test-selftest``, ``make eco2-test-selftest``
+     - the tests of the first and second changes on their bad inputs
    * - ``make bench-mutants``
      - the survivors of the mutant draws written into a copy of release 1.2's sources, each failing its test
    * - ``make grade-survivors``
-     - the nine survivors of the speed grade's draws with ``--seed 3`` to ``--seed 6``, each written into its own copy
-       of ``rtl_1125/``, with port traces and state watches over the twelve runs, outside CI (about 3 minutes on 8
-       threads, ``GRADE_SURVIVORS_THREADS=8``)
-   * - ``make check-floorplan check-scan check-xprop``
-     - the project's own checks of floorplan and scan targets, the scan shift and unknown outputs after reset (the GDS
-       layer check runs with ``make gds``, the hand-off SDC check with ``make check-handoff-sdc``)
-   * - ``make grade-test``
-     - design, testbench, coverage and mutants of the speed grade's sources on release 1.2's testbench, through the
-       sign-off command
-   * - ``make grade-place``, ``make grade-views``
-     - the speed grade's flow to placement, or to every hand-off view and the spare list in ``build/g1125/flow/views``;
-       ``make grade-STAGE`` runs any stage of the flow on the speed grade
-   * - ``make grade-signoff``
-     - the speed grade's views, the whole sign-off run of ``signoff/ddu_1125.toml`` and the project's own checks on its
-       layout, spare list included (``GRADE_SIGNOFF_ARGS=--record`` writes its record)
-   * - ``make grade-check-constraints-selftest``
-     - the placement stage's constraint check on the speed grade's placed layout, and once more with a register's clock
-       pin taken off its net, where it must fail
-   * - ``make grade-paths``
-     - the speed grade's worst placed paths at SS, with the endpoints within 5% of the period by unit and cause
-   * - ``make grade-equivalence``, ``make grade-fold-equivalence``
-     - the speed grade's placed netlist proved equal to its sources, or to release 1.0's sources with both change
-       patches (``make grade-fold-equivalence-selftest`` shows the latter failing against release 1.1's sources)
-   * - ``make picture-grade``
-     - the speed grade's layout picture, ``runs/grade_layout.png``
+     - the nine survivors of release 2.0's draws with ``--seed 3`` to ``--seed 6``, each written into its own copy
+       of ``rtl_1125/``, with port traces and state watches over the twelve runs, outside CI (about 3 minutes on 12
+       threads, ``GRADE_SURVIVORS_THREADS=12``)
+   * - ``make model``
+     - the protocol models with two and then four sectors a tile, about 40 minutes, outside CI (Debian package
+       ``rumur``)
+
+Releases 1.0 to 1.2 and their ECO stages are built and signed off at commit
+``e3dfa47e4b71c894e4941c9302e2a0d98ebed912`` by the targets of that commit: ``make signoff-releases`` (release 1.0
+rebuilt and held to its record, the release 1.1 ECO held to its record, the release 1.2 ECO in metal mode, its views,
+sign-off and own checks), ``make signoff-eco``, ``make signoff-base``, ``make eco-test``, ``make eco2-test``, ``make
+eco-views``, ``make eco2-views``, ``make check-spares-eco2`` and ``make picture-eco2``. Their scripts stay in the tree
+(``flow/eco*``, ``eco/eco.mk``, ``checks/``) and are not run at later commits, where the constraints hold an exception
+for a path that release 1.0's netlist does not have.

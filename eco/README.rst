@@ -58,7 +58,7 @@ Changes
      - a new register on a spare flop
      - ``CTRL`` bit 2 stops the write-back of tiles found while it is set (Surfbird-DDU interface, Write-back disable)
    * - ``port_acceptance``
-     - both grades' new layouts
+     - 1.3 and 2.1
      - ``u_fetch.u_head``, ``u_fetch.u_skid`` one bit wider
      - an L2 return is judged at its handshake, and the AXI4-Lite readies are gated by ``rst_n`` (Surfbird-DDU interface,
        L2 ports and Reset)

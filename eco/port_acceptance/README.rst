@@ -28,8 +28,9 @@ accepted with the tag of a read that was accepted and has not returned.
 
 The AXI4-Lite slave must take no transfer while ``rst_n`` holds the unit in reset (interface manual, Reset). In the test below
 ``rst_n`` falls and rises only at falling edges of ``clk`` with ``ctl_clk`` high, which is just after a ``ctl_clk`` rising edge,
-so it is low for an even number of ``clk`` cycles. A monitor fails any address or data handshake at a ``ctl_clk`` edge at which
-``rst_n`` is sampled 0.
+so it is low for an even number of ``clk`` cycles, and the test fails if ``rst_n`` changes while ``ctl_clk`` is low, the rule
+on which the constraints' timing of the readies rests. A monitor fails any address or data handshake at a ``ctl_clk`` edge at
+which ``rst_n`` is sampled 0.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +86,10 @@ Bad inputs
 release 1.2's RTL with this change's testbench part, on the patched sources, and on the patched sources with
 ``selftest.patch``, whose plusarg ``+bad_input=N`` selects a wrong version of the judgement. Bad input 1 judges a return
 against the allocated tags, leaving out the read in the request register, so that a tag stays live from its load until its
-return leaves the buffer. Bad input 2 judges a return that moves from the skid to the head register again at that move. Each
-must fail with the message given, and the patched sources must pass the four tests. It takes about 45 s with
-``CI_THREADS=6``. Its run on the sources of commit ``9d0a56b`` ended with 0 of 10 wrong:
+return leaves the buffer. Bad input 2 judges a return that moves from the skid to the head register again at that move. Bad input 3
+drops and raises ``rst_n`` in ``axi_ready_in_reset`` after the ``clk`` edge between two ``ctl_clk`` edges. Each must fail
+with the message given, and the patched sources must pass the four tests. It takes about 45 s with ``CI_THREADS=6``. Its
+run on the sources of commit ``d642b5f`` ended with 0 of 11 wrong:
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +119,6 @@ must fail with the message given, and the patched sources must pass the four tes
    * - 2, judged again when it leaves the skid
      - ``stray_return_tags``
      - cycle 708: tile 2d7410 footprint 1 index 0 id 16 (sent at cycle 638) returned wrong data
+   * - 3, ``rst_n`` changed after the ``clk`` edge between two ``ctl_clk`` edges
+     - ``axi_ready_in_reset``
+     - cycle 30: rst_n changed in the second clk cycle of a ctl_clk cycle
