@@ -7,10 +7,10 @@ three to copies of ``rtl/`` and ``tb/`` in ``build/eco3/src``, the 1.0 GHz grade
 change. ``design.json`` here describes the patched sources, and its twelve bench runs are release 1.2's with the new tests
 appended. Both grades are laid out afresh from these sources (Surfbird-DDU releases).
 
-The return buffer judges an L2 return at its handshake. A return belongs to a read only if the L2 has accepted that read, so
-the judgement takes ``in_flight`` at the return's tag and leaves out the read that still waits in the request register, whose
-tag is marked in flight from the edge at which it is loaded. The judgement is stored beside the tag in the head register and in
-the skid, and the dispatch and the freeing of the tag use the stored bit (Surfbird-DDU interface, L2 ports).
+The return buffer judges an L2 return at its handshake. The judgement takes ``awaited``, a flag for each tag that is set at
+the read request's handshake and cleared at the handshake of that read's return, so a return with no read accepted and not yet
+returned is dropped. The judgement is stored beside the tag in the head register and in the skid, and the dispatch and the
+freeing of the tag use the stored bit (Surfbird-DDU interface, L2 ports).
 
 ``axil_awready``, ``axil_wready`` and ``axil_arready`` are their registers gated by ``rst_n``, so no AXI4-Lite request is
 taken at a ``ctl_clk`` edge while the unit is in reset (Surfbird-DDU interface, Reset). The gate's path from the ``rst_n``

@@ -76,7 +76,8 @@ The ``workload`` run keeps the bit at 0, and its staging window moved 1,221,312 
 on the release 1.2 sources, exactly as on release 1.1's.
 
 Two things are left unchecked. A lookup between a write's start and its response may see either value, so no test pins the edge
-at which the bit takes effect. A ``CTRL`` write dropped by ``ctl_rst_n`` is taken to have no effect, and no test drops one.
+at which the bit takes effect. A ``CTRL`` write dropped by ``ctl_rst_n`` may or may not have taken effect
+(Surfbird-DDU interface, Reset), and no test drops one.
 
 Bad inputs
 ----------
