@@ -196,3 +196,61 @@ seen. The mutant of read tag entry 13 runs about seven times slower than the des
 place. The mutants guarded by a loop index (slot 45, tracker entries 11 and 4) print none, and that they act in the
 intended copy rests on reading the written sources, so a guard that matched no copy would pass unseen. The logs, with the traces compressed, and the target's whole output
 (``make.log``) are in ``build/grade_survivors/``.
+
+Run on release 2.1's sources
+----------------------------
+
+Since release 2.1 the target builds the testbench with all three changes' patches (``build/eco3/src/tb/``), and the
+runs of ``design_1125.json`` carry the port acceptance tests. ``make grade-survivors GRADE_SURVIVORS_THREADS=8`` was run
+again on commit ``e1c03c6``, whose ``rtl_1125/`` is release 2.1's, 303 s in all with the sources prepared afresh. It
+passed:
+
+.. code-block:: text
+
+   grade survivors: fetch_tag_past_21 test=random,stray_return_random,seed=1: l2_rd_req_tag at 336 edges from edge 3721
+      as allowed, 44 reads at the design's edges and addresses with another tag, watch read_tag silent
+      (tag_21_with_another_free 35; tag_21_alone 0)
+   grade survivors: 0 failures in 9 survivors, 2 controls and 12 runs
+   grade survivors: 303 s with 8 jobs
+
+The twelve design runs ended in ``BENCH PASS`` with no watch reached, and the other 105 survivor lines read "ports
+equal, watch ... silent". The read tag past 21 changed ``l2_rd_req_tag`` alone in the same three runs, with 10, 65
+and 44 reads carrying another tag, as on release 2.0. The counts of the watches over the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - release 2.0
+     - release 2.1
+   * - ready bits of slot 45 (windows)
+     - 68
+     - 72
+   * - queue count bit 1 (cycles at 4)
+     - 4,130
+     - 4,142
+   * - metadata SRAM enabled (cycles without a user)
+     - 72,948
+     - 75,357
+   * - read tag past 21 (issues with tag 21 the only free one of 0 to 23)
+     - 95
+     - 96
+   * - valid bit of the update's hit (checks)
+     - 968
+     - 1,035
+   * - tracker entry 11 (cycles with an open and a release)
+     - 29
+     - 33
+   * - gated clock of read tag entry 13 (loads)
+     - 381
+     - 403
+   * - stamp flag of tracker entry 4 (opens)
+     - 37
+     - 42
+   * - unpack tile registers (busy cycles after phase 0)
+     - 4,866
+     - 5,208
+
+The counts grew with the new tests in the runs. The watch of read tag entry 13 reads ``head_live``, which in release
+2.1's RTL is the judgement stored with the return at its handshake instead of ``in_flight`` at the head's tag, so the
+same watch now checks the new gating. The limits listed under Checks of the target hold for this run too.
